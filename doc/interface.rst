@@ -232,7 +232,7 @@ reads zero.
      - RO
      - 0
      - bit 0 SETTINGS_VALID, bit 1 COMMIT_BUSY, bit 2 CORE_RESET, bit 3
-       CLEARING, bit 4 GENERATION
+       CLEARING, bit 4 GENERATION, bits 11:8 SLICE_BUSY (slice 0 in bit 8)
    * - 0x00C
      - ERRORS
      - RO
@@ -423,10 +423,6 @@ the period after the clock (the slice's port budgets).
      - out
      - 1
      - a set is full or being read
-   * - ``sts_discard``
-     - out
-     - 1
-     - one-cycle pulse when the loader discards a malformed block
    * - ``scan_en``, ``test_mode``
      - in
      - 1, 1
@@ -441,7 +437,7 @@ Loader link
   with gaps allowed, the last with ``ld_last``. A block is good when
   ``ld_last`` comes with its 1,024th beat. A good block's set goes to the
   pipes. Otherwise the loader discards the set at ``ld_last``, pulses
-  ``sts_discard`` and ``ld_free``, and keeps its fill set. The spine never sends
+  ``ld_free``, and keeps its fill set. The spine never sends
   a beat while the slice has no free set.
 
 Spectrum links

@@ -10,7 +10,7 @@ slice ``sde_slice``, hardened once and placed four times, and the top
 instances.
 
 Ports, registers, records and the outcome of every conflict are given in the
-interface guide (``doc/interface.rst``). This document gives the function, the
+Karst-SDE interface guide. This document gives the function, the
 arithmetic that the reference model and the RTL share bit for bit, the
 micro-architecture, the clocks and resets, and the floorplan.
 
@@ -76,7 +76,9 @@ Window
   A periodic Hann window of 64 unsigned 16-bit coefficients,
   ``h[n] = floor(32767 * 0.5 * (1 - cos(2 pi n / 64)) + 0.5)``. Sample n of a
   window is scaled as ``xw = (x * h[n] + 2^14) >>> 15`` for I and for Q
-  separately. The result fits 16 bits.
+  separately. The result fits 16 bits. Take the cosine exactly at the quarter
+  turns, so h[16] = h[48] = 16384, because a floating-point cosine of pi/2
+  leaves a residue that rounds h[16] down to 16383.
 
 Twiddle factors
   ``T[e] = (floor(16384 cos(2 pi e / 64) + 0.5), floor(-16384 sin(2 pi e / 64) + 0.5))``
@@ -115,7 +117,8 @@ Maximum frequency
   with the larger S wins, and with equal S the positive one wins. This order
   is total, so the result does not depend on the order in which bins arrive.
   If no bin exceeds the floor, the angle has no flow: its no-flow flag is set
-  and its frequency is taken as 0.
+  and its frequency is taken as 0. A spectrum whose only bin above the floor
+  is bin 0 gives f = 0 without the flag.
 
 Solver
   With the programmed 2x4 matrix P (16-bit signed) and shift s (0 to 8),
@@ -341,7 +344,7 @@ Clock gates sit on each pipe, the loader's write path, the spine's solver and
 tracker stages and the APB register file, with their test enable on
 ``scan_en``.
 
-What each reset does alone is given in the interface guide.
+What each reset does alone is given in the interface guide, section Resets.
 
 Floorplan
 ---------
@@ -370,5 +373,5 @@ station 3 in the south strip, so the two inner segments are equal and the
 outer two are short. Bit i leaves the south edge directly below its entry on
 the north edge.
 
-The sizes, keep-outs and pin positions are derived in the floorplan guide
-(``doc/floorplan.rst``).
+The sizes, keep-outs and pin positions are derived in the Karst-SDE floorplan
+guide.

@@ -1,0 +1,161 @@
+Karst-SDE design review
+=======================
+
+The plan was reviewed before design work by reading it against the
+requirements, working concrete cases through it and recomputing its budgets.
+Every finding below was shown with a failing case, and the specification
+carries its fix. The last column names the testbench run, script or flow run
+that covers it, and its state on the current design. Runs are named as the
+testbench names them (``+test=NAME``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 30
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, and state
+   * - R1
+     - With ``s_axis_tvalid`` high from reset, a level ready signal is still
+       high two register stages after slice 3's second set fills, so block 8
+       enters a slice with no free set and overwrites block 7.
+     - high
+     - Credits: two ``ld_free`` pulses after a slice's reset, one per freed
+       set; the dispatcher counts them, zero in reset.
+     - ``workload`` (tvalid high from reset, every record exactly once) and
+       the loader's assertion that no beat arrives without a free set.
+       To run.
+   * - R2
+     - With ``m_axis_tready`` low for 3,000 cycles about 24 records fall due
+       against 16 places, and gather entries are overwritten.
+     - high
+     - ``pipe_hold`` stops the sequencers at a window boundary; a 16-record
+       FIFO raises it while 8 or fewer entries are free.
+     - ``backpressure`` (50,000-cycle stall, then 10% and 50% duty). To run.
+   * - R3
+     - A flop behind a closed clock gate never sees a synchronous reset, and
+       an APB write in the two pclk edges after ``presetn`` rises was lost.
+     - high
+     - Every gate's enable includes its domain's reset. Ready outputs come
+       from flops held low until the internal reset ends.
+     - ``apb_reset`` and ``core_reset`` (access in the first cycle after each
+       reset); the four-state run; gate-level simulation from random starts.
+       To run.
+   * - R4
+     - After a core reset alone the core's settings returned to defaults
+       while APB still read the programmed ones, and an indirect read waiting
+       on the core hung.
+     - high
+     - The APB side resends the whole bundle after either reset; a
+       settings-valid flag holds ``s_axis_tready`` low; a waiting access ends
+       with ``pslverr`` at a core reset.
+     - ``core_reset`` and ``apb_reset``. To run.
+   * - R5
+     - Turned trackers put their M4 pins where no track reaches them, and
+       upright they fitted nowhere in the first die.
+     - high
+     - Trackers upright in a column east of the NE and SE slices; the die
+       grows to about 413 x 348 um; one station on the solver-to-tracker path.
+     - Floorplan check (memory orientation); top-level route (not reached
+       yet); the velocity-latency test. Placement and the latency test to run.
+   * - R6
+     - Staggered slice blocks meant that a settings change at one slice's
+       block boundary split the other slices' blocks over two bundles.
+     - medium
+     - A generation bit stamped per block, current and previous copies, and a
+       new bundle accepted only when no block of the older generation is in
+       flight.
+     - ``settings`` (change while all slices are mid-block; every block uses
+       exactly one bundle). To run.
+   * - R7
+     - An APB clear of a tracker word one cycle after an update's read was
+       lost or left the next peak flag wrong, and a 39-bit word read in two
+       halves could tear.
+     - medium
+     - A tracker access waits while an update of that macro is between its
+       read and its write; a snapshot register serves both halves.
+     - ``tracker`` (clear and read swept around updates of the same region).
+       To run.
+   * - R8
+     - ``P f`` needs 24 bits and its square 46, against a 16-bit record and a
+       39-bit tracker word.
+     - medium
+     - A programmed rounding shift, saturation to 16 bits with a flag, and a
+       32-bit squared speed.
+     - ``saturation`` (P at both extremes, f at -32 and 31). To run.
+   * - R9
+     - A 180 x 145 um slice gave 52% utilization with the bank channels
+       uncounted.
+     - medium
+     - The outline is sized from the 63% target with the channels counted and
+       confirmed on the placed slice.
+     - Floorplan check (utilization) on the placed slice. To run.
+   * - R10
+     - The plan would have generated a Liberty view for the 64x64 register
+       file that the kit already ships.
+     - medium
+     - The kit's typical Liberty, derated by 10%, and an own simulation model.
+     - ``signoff run --only macros`` on the slice (needs a layout). To run.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 30
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, and state
+   * - S1
+     - Tracker macros power up with random words, so a word with the valid
+       bit and a squared speed above any real one is a false peak for ever.
+     - high
+     - After every core reset the tracker writes zero to every word of its
+       three macros in parallel; ``s_axis_tready`` and tracker accesses wait.
+       A core reset clears the peaks.
+     - Gate-level simulation from random memory contents; ``core_reset``
+       (peaks after a reset start from zero). To run.
+   * - S2
+     - With the FIFO one entry short of full, one record taken drops
+       ``pipe_hold``, four slices start a window each, and four records
+       arrive for one free entry.
+     - high
+     - ``pipe_hold`` high while 8 or fewer entries are free, two records for
+       each slice.
+     - ``backpressure`` with random duty. To run.
+   * - S3
+     - A core reset in mid-block leaves the source mid-block, and counting
+       1,024 beats from then on mixes two regions in every later block.
+     - high
+     - Every block ends at ``tlast``. A block of any other length than 1,024
+       beats is discarded with its credit returned and an error flag set.
+     - ``malformed`` and ``core_reset``. To run.
+   * - S4
+     - With one angle below the floor the plan did not say which frequency
+       the solver takes, and a natural reading stores a false peak.
+     - medium
+     - A no-flow angle counts as f = 0; with any no-flow flag the tracker is
+       not updated and the peak flag is 0.
+     - ``flags`` (case noflow). To run.
+   * - S5
+     - Bins +k and -k can both exceed the floor, and the chosen sign then
+       depends on the order in which bins arrive.
+     - medium
+     - A total order: larger magnitude, then larger power, then the positive
+       bin.
+     - ``flags`` (case ties, real-valued data with equal powers). To run.
+   * - S6
+     - Two blocks of one region in two slices update the tracker back to back
+       and lose a peak, and their records interleave out of window order.
+     - medium
+     - The dispatcher holds a block while an earlier block of the same region
+       is in flight.
+     - ``same_region``. To run.
