@@ -145,7 +145,10 @@ any order, the same region twice in a row included.
 ``s_axis_tready`` is low while the core is in reset, while the tracker's
 clearing pass runs after a core reset, while the core holds no valid settings
 bundle, and at a block's first beat while no slice has a credit or while an
-earlier block of the same region is in flight.
+earlier block of the same region is in flight. The first beat of every block
+is judged while it waits in the port register, so ``s_axis_tready`` is low for
+about three cycles after each last beat even when a slice is free. Within a
+block nothing stalls the stream.
 
 .. list-table:: Outcome of a malformed block
    :header-rows: 1
@@ -319,7 +322,19 @@ Tracker access
 
 Errors
   ERRORS shows sticky flags kept in the core domain. They are cleared by a
-  write of CLEAR_ERRORS and by a core reset.
+  write of CLEAR_ERRORS and by a core reset. ERRORS and the core flags of
+  STATUS reach the APB side through synchronisers, a few pclk cycles after
+  the event. ERRORS reads zero from a CLEAR_ERRORS write until the clear has
+  come back from the core.
+
+Other rules
+  A SHIFT write whose whole 32-bit value is above 8 ends with ``pslverr``.
+  Writes to read-only registers are ignored without ``pslverr``.
+  STATUS.COMMIT_BUSY covers only a COMMIT that you write, not the automatic
+  resend after a reset. TRK_READ reads back the region of the last read that
+  completed. A tracker access in the first few pclk cycles after a core reset
+  ends can still end with ``pslverr``, while STATUS.CORE_RESET is still 1.
+  After that it waits for the clearing pass.
 
 APB timing
   A register in the pclk domain answers in the access phase without wait
