@@ -1,0 +1,46 @@
+# Tools of the flow and the recipes that call them
+
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
+PNR_VERSION := $(shell $(PNR) --version 2>/dev/null | head -1)
+
+# synthesis: $(call run_synth,LOG) with the level's variables exported
+run_synth = $(SYNTH) $(SYNTH_SCRIPT) > $(1) 2>&1
+
+# one layout stage: $(call run_pnr,SCRIPT,LOG); the scripts pin their own thread count too
+run_pnr = $(PNR) -no_init -no_splash -threads $(NUM_CORES) -log $(2) -exit $(1) > /dev/null
+
+# simulation: $(call sim_verilate,OPTIONS) builds a two-state binary from the simulator's
+# Verilator-style options, and $(call sim_four_state,FILE_LIST,TOP,SEED,PLUSARGS) compiles
+# and runs a bench in four states, ending with 1 on an error or a failed assertion
+sim_verilate = $(SIM) verilate $(1)
+sim_four_state = $(SIM) sim -f $(1) --top $(2) --seed $(3) $(4)
+
+# equivalence of a level's last netlist with its RTL: $(call run_equiv,LEVEL,NETLIST,LOG)
+# The checker refuses paths through a symbolic link and inputs in its own folder, so it runs
+# in the real build folder with its inputs one folder below. Scan outputs come off both sides.
+comma := ,
+empty :=
+space := $(empty) $(empty)
+yaml_list = $(subst $(space),$(comma) ,$(strip $(foreach item,$(1),'$(item)')))
+
+define run_equiv
+	@work=$$(realpath -m $(BUILD)/$(1)/equiv); rm -rf $$work; mkdir -p $$work/in $(dir $(3)); \
+	echo "equiv: reference of $(1)"; \
+	$(SYNTH) ref --top $(1) $(addprefix --lib ,$(LIB_FILES)) $(addprefix --blackbox ,$(SYNTH_BLACKBOXES)) \
+	  $(addprefix --remove-port ,$(SCAN_OUT_PORTS)) --findings $$work/in/ref.found \
+	  -o $$work/in/ref.v $(VERILOG_FILES) > $$work/ref.log 2>&1 || { tail -5 $$work/ref.log; exit 1; }; \
+	echo "equiv: netlist $(2) without $(SCAN_OUT_PORTS)"; \
+	python3 tools/strip_ports.py $(2) $(1) $(SCAN_OUT_PORTS) > $$work/in/net.v || exit 1; \
+	cp -r $(RESULTS_DIR)/stages $$work/in/stages; \
+	sed -e "s|@LIBS@|$(call yaml_list,$(LIB_FILES))|" -e "s|@TOP@|$(1)|g" tools/equiv_job.yaml > $$work/job.yaml; \
+	echo "equiv: proving, log in $(3)"; start=$$(date +%s); \
+	( cd $$work && $(EQUIV) --config job.yaml > equiv.log 2>&1 ); status=$$?; \
+	cp $$work/equiv.log $(3); \
+	echo "equiv: exit $$status after $$(( $$(date +%s) - start )) s"; tail -4 $(3); exit $$status
+endef
