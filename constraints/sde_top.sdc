@@ -1,0 +1,119 @@
+# Karst-SDE top constraints
+
+# Pick the mode from sign-off's variable. Without it (synthesis, place and
+# route) scan_en stays free, so that shift paths get hold repair at the
+# functional periods.
+set sde_mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set sde_mode $::env(SIGNOFF_MODE)
+}
+
+# core clock
+set core_period 714
+if {$sde_mode eq "shift"} {
+  set core_period 5000
+}
+create_clock -name clk -period $core_period [get_ports clk]
+
+# APB clock
+set apb_period 10000
+if {$sde_mode eq "shift"} {
+  set apb_period 5000
+}
+create_clock -name pclk -period $apb_period [get_ports pclk]
+
+# uncertainty
+set_clock_uncertainty -setup 21 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Hold the test controls per mode, so that each sign-off mode times only its
+# own paths through the scan muxes and reset bypasses.
+if {$sde_mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
+if {$sde_mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# Hold test_mode low in the layout's own runs too. Its only paths bypass the
+# reset synchronisers, and the shift mode times them at 5 ns.
+if {$sde_mode eq "flow"} {
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# on-chip variation
+set_timing_derate -cell_delay -early 0.95
+set_timing_derate -cell_delay -late 1.05
+set_timing_derate -net_delay -early 0.95
+set_timing_derate -net_delay -late 1.05
+
+# The trackers have a typical view only, and the slice view rests on its
+# banks' typical views, so both take 10%.
+set typical_views [get_lib_cells {*/fakeram7_2048x39 */sde_slice}]
+set_timing_derate -cell_delay -early 0.90 $typical_views
+set_timing_derate -cell_delay -late 1.10 $typical_views
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# budget reference
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set apb_outside [at_mean_arrival pclk]
+
+# ingest stream
+set ingest_inputs [get_ports {s_axis_tdata* s_axis_tuser* s_axis_tlast s_axis_tvalid}]
+set_input_delay {*}$core_outside -max 390 $ingest_inputs
+set_input_delay {*}$core_outside -min 0 $ingest_inputs
+set_output_delay {*}$core_outside -max 390 [get_ports s_axis_tready]
+set_output_delay {*}$core_outside -min 0 [get_ports s_axis_tready]
+
+# output stream
+set_input_delay {*}$core_outside -max 285 [get_ports m_axis_tready]
+set_input_delay {*}$core_outside -min 0 [get_ports m_axis_tready]
+set egress_outputs [get_ports {m_axis_tdata* m_axis_tlast m_axis_tvalid}]
+set_output_delay {*}$core_outside -max 285 $egress_outputs
+set_output_delay {*}$core_outside -min 0 $egress_outputs
+
+# frame bus
+set_input_delay {*}$core_outside -max 320 [get_ports fbus_in*]
+set_input_delay {*}$core_outside -min 0 [get_ports fbus_in*]
+set_output_delay {*}$core_outside -max 320 [get_ports fbus_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports fbus_out*]
+
+# Give APB 40% of its period outside each way, which is 4 ns in func. Shift
+# runs pclk at 5 ns, where a fixed 4 ns would leave the register file 1 ns.
+set apb_budget [expr {0.4 * $apb_period}]
+set apb_inputs [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
+set_input_delay {*}$apb_outside -max $apb_budget $apb_inputs
+set_input_delay {*}$apb_outside -min 0 $apb_inputs
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_output_delay {*}$apb_outside -max $apb_budget $apb_outputs
+set_output_delay {*}$apb_outside -min 0 $apb_outputs
+
+# Give the scan ports 40% of the core period outside in every mode.
+set scan_budget [expr {0.4 * $core_period}]
+set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_in*]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$core_outside -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+
+# The resets assert asynchronously into their synchronisers. Bound the wire
+# from each pin to one period of its domain and drop hold, which the
+# synchroniser makes meaningless.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $core_period
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency -from [get_ports presetn] $apb_period
+set_false_path -hold -from [get_ports presetn]
+
+# The settings bundle and the tracker request cross by a four-phase handshake
+# whose data is held while the request is synchronised. Bound each crossing to
+# one core period, so that the data settles well before the synchronised
+# request lets the other side take it, and drop hold.
+set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] $core_period
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] $core_period
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

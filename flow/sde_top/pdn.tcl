@@ -1,0 +1,83 @@
+# Top power grid
+
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage 1_floorplan
+
+set block [ord::get_db_block]
+proc microns {value} { ord::dbu_to_microns $value }
+
+# supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Start the M7 straps east of the frame bus, so that no supply shape or via
+# lands on its tracks.
+set bus_east 0.0
+foreach bterm [$block getBTerms] {
+  if {[string match fbus_* [$bterm getName]]} {
+    set bus_east [expr {max($bus_east, [microns [[$bterm getBBox] xMax]])}]
+  }
+}
+set m7_offset [expr {$bus_east + $m7_pitch / 2}]
+puts "grid: frame bus ends at x $bus_east um, M7 straps start at $m7_offset um"
+
+# core grid up to the M9 pins
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_top_layer
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing [expr {$lower_pitch / 2 - $m5_width}] -pitch $lower_pitch -offset [expr {$lower_pitch / 4}]
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing [expr {$lower_pitch / 2 - $m6_width}] -pitch $lower_pitch -offset [expr {$lower_pitch / 4}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid core -layer M8 -width $upper_width -spacing [expr {$upper_pitch / 2 - $upper_width}] -pitch $upper_pitch -offset [expr {$upper_pitch / 4}]
+add_pdn_stripe -grid core -layer M9 -width $upper_width -spacing [expr {$upper_pitch / 2 - $upper_width}] -pitch $upper_pitch -offset [expr {$upper_pitch / 4}]
+
+# Space the cuts above M6, because the default via arrays break the cut
+# spacing rules of V6 to V8.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Land M7 straps on the slices' M6 pins. Under the frame bus they start east
+# of it, elsewhere at the slice's own edge.
+set under_bus {}
+set clear {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $slice_master} continue
+  if {[microns [[$inst getBBox] xMin]] < $bus_east} {
+    lappend under_bus [$inst getName]
+    set slice_x [microns [[$inst getBBox] xMin]]
+  } else {
+    lappend clear [$inst getName]
+  }
+}
+define_pdn_grid -name slices_under_bus -macro -instances $under_bus -voltage_domains CORE -grid_over_boundary
+add_pdn_stripe -grid slices_under_bus -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] -pitch $m7_pitch -offset [expr {$m7_offset - $slice_x}]
+define_pdn_grid -name slices -macro -instances $clear -voltage_domains CORE -grid_over_boundary
+add_pdn_stripe -grid slices -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] -pitch $m7_pitch -offset [expr {$m7_pitch / 4}]
+foreach grid {slices_under_bus slices} {
+  add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid $grid -layers {M7 M8} -cut_pitch 0.078
+}
+puts "grid: slices under the bus $under_bus, others $clear"
+
+# trackers: M5 straps land on their M4 pins
+define_pdn_grid -name trackers -macro -cells $tracker_master -voltage_domains CORE \
+  -halo [list $macro_halo $macro_halo_y $macro_halo $macro_halo_y]
+add_pdn_stripe -grid trackers -layer M5 -width $m5_width -spacing [expr {$lower_pitch / 2 - $m5_width}] -pitch $lower_pitch -offset [expr {$lower_pitch / 4}]
+add_pdn_connect -grid trackers -layers {M4 M5}
+add_pdn_connect -grid trackers -layers {M5 M6}
+
+pdngen
+
+# check each supply net
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+save_stage 2_pdn

@@ -1,0 +1,99 @@
+# Slice level
+
+SLICE := sde_slice
+SLICE_DIR := $(BUILD)/$(SLICE)
+SLICE_RTL := $(shell python3 flow/common/rtl_files.py $(SLICE))
+SLICE_SDC := constraints/$(SLICE).sdc
+SLICE_NETLIST := $(SLICE_DIR)/synth/$(SLICE).v
+SLICE_RTL_COPY := $(addprefix $(SLICE_DIR)/synth/rtl/,$(notdir $(SLICE_RTL)))
+SLICE_COMMON := $(sort $(wildcard flow/common/*.tcl))
+SLICE_MACROS := fakeram7_256x32 fakeregfile_64x64
+
+# variables of the synthesis script and the layout scripts
+$(SLICE_DIR)/%: export DESIGN_NAME := $(SLICE)
+$(SLICE_DIR)/%: export VERILOG_FILES := $(SLICE_RTL_COPY)
+$(SLICE_DIR)/%: export SDC_FILE := $(SLICE_SDC)
+$(SLICE_DIR)/%: export SYNTH_BLACKBOXES :=
+$(SLICE_DIR)/%: export LIB_FILES := $(STD_LIB_FILES) $(foreach macro,$(SLICE_MACROS),$(LIB_DIR)/$(macro).lib)
+$(SLICE_DIR)/%: export ADDITIONAL_LEFS := $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+$(SLICE_DIR)/%: export DONT_USE_CELLS := $(DONT_USE_CELLS)
+$(SLICE_DIR)/%: export NETLIST := $(SLICE_NETLIST)
+$(SLICE_DIR)/%: export REPORTS_DIR := $(SLICE_DIR)/reports
+$(SLICE_DIR)/%: export LOG_DIR := $(SLICE_DIR)/logs
+
+.PHONY: slice-check slice slice-synth slice-floorplan slice-pdn slice-place slice-views slice-equiv slice-early
+
+slice: slice-place
+slice-synth: $(SLICE_NETLIST)
+slice-floorplan: $(SLICE_DIR)/1_floorplan.odb
+slice-pdn: $(SLICE_DIR)/2_pdn.odb
+slice-place: $(SLICE_DIR)/3_place.odb
+
+# synthesis
+$(SLICE_DIR)/stamps/synth: FORCE
+	$(call stamp,$(SLICE_RTL) $(SLICE_SDC) $(SYNTH_SCRIPT) $(wildcard tools/$(SLICE)_synth.tcl),$(SYNTH_VERSION) $(STD_LIB_FILES) $(DONT_USE_CELLS))
+
+$(SLICE_NETLIST): export RESULTS_DIR := $(SLICE_DIR)/synth
+$(SLICE_NETLIST): $(SLICE_DIR)/stamps/synth
+	@mkdir -p $(dir $@) $(SLICE_DIR)/reports $(SLICE_DIR)/logs
+	@rm -rf $(SLICE_DIR)/synth/rtl && mkdir -p $(SLICE_DIR)/synth/rtl && cp $(SLICE_RTL) $(SLICE_DIR)/synth/rtl/
+	@echo "synthesis of $(SLICE), log in $(SLICE_DIR)/logs/synth.log"
+	@start=$$(date +%s); $(call run_synth,$(SLICE_DIR)/logs/synth.log); status=$$?; \
+	  echo "synthesis took $$(( $$(date +%s) - start )) s"; \
+	  grep -E '^(cells|registers|area|worst slack)' $(SLICE_DIR)/reports/synth_results.txt || true; exit $$status
+
+# layout stages, each from the database of the one before
+$(SLICE_DIR)/%.odb: export RESULTS_DIR := $(SLICE_DIR)
+$(SLICE_DIR)/%.odb: export DONT_USE_CELLS := $(LAYOUT_DONT_USE)
+
+define slice_stage
+$(SLICE_DIR)/stamps/$(1): FORCE
+	$$(call stamp,flow/$(SLICE)/$(2).tcl flow/$(SLICE)/setup.tcl $(SLICE_COMMON) $(SLICE_SDC),$(PNR_VERSION) $(STD_LIB_FILES) $(LAYOUT_DONT_USE))
+
+$(SLICE_DIR)/$(1).odb: $(SLICE_DIR)/stamps/$(1) $(3)
+	@mkdir -p $(SLICE_DIR)/reports $(SLICE_DIR)/logs
+	@echo "$(2) of $(SLICE), log in $(SLICE_DIR)/logs/$(1).log"
+	@start=$$$$(date +%s); $$(call run_pnr,flow/$(SLICE)/$(2).tcl,$(SLICE_DIR)/logs/$(1).log); status=$$$$?; \
+	  echo "$(2) took $$$$(( $$$$(date +%s) - start )) s"; exit $$$$status
+endef
+
+$(eval $(call slice_stage,1_floorplan,floorplan,$(SLICE_NETLIST)))
+$(eval $(call slice_stage,2_pdn,pdn,$(SLICE_DIR)/1_floorplan.odb))
+$(eval $(call slice_stage,3_place,place,$(SLICE_DIR)/2_pdn.odb))
+
+# abstract and timing views for the top, one corner a session
+SLICE_VIEWS := $(SLICE_DIR)/views/$(SLICE).lef $(SLICE_DIR)/views/$(SLICE)_SS.lib $(SLICE_DIR)/views/$(SLICE)_FF.lib
+slice-views: $(SLICE_VIEWS)
+
+$(SLICE_DIR)/views/%: export RESULTS_DIR := $(SLICE_DIR)
+$(SLICE_DIR)/views/%: export DONT_USE_CELLS := $(LAYOUT_DONT_USE)
+
+$(SLICE_DIR)/stamps/views: FORCE
+	$(call stamp,flow/$(SLICE)/abstract.tcl flow/$(SLICE)/views.tcl flow/$(SLICE)/setup.tcl $(SLICE_COMMON) $(SLICE_SDC),$(PNR_VERSION) $(LAYOUT_DONT_USE))
+
+$(SLICE_DIR)/views/$(SLICE).lef: $(SLICE_DIR)/3_place.odb $(SLICE_DIR)/stamps/views
+	@mkdir -p $(dir $@)
+	@echo "abstract of $(SLICE), log in $(SLICE_DIR)/logs/abstract.log"
+	@$(call run_pnr,flow/$(SLICE)/abstract.tcl,$(SLICE_DIR)/logs/abstract.log)
+
+$(SLICE_DIR)/views/$(SLICE)_%.lib: export VIEW_CORNER = $*
+$(SLICE_DIR)/views/$(SLICE)_%.lib: export LIB_FILES = $(call corner_libs,$*) $(foreach macro,$(SLICE_MACROS),$(LIB_DIR)/$(macro).lib)
+$(SLICE_DIR)/views/$(SLICE)_%.lib: $(SLICE_DIR)/3_place.odb $(SLICE_DIR)/stamps/views
+	@mkdir -p $(dir $@)
+	@echo "timing view of $(SLICE) at $*, log in $(SLICE_DIR)/logs/view_$*.log"
+	@$(call run_pnr,flow/$(SLICE)/views.tcl,$(SLICE_DIR)/logs/view_$*.log)
+
+# checks of the placed slice
+slice-check: $(SLICE_DIR)/3_place.odb
+	python3 scripts/check_floorplan.py --level slice --def $(SLICE_DIR)/3_place.def --settings flow/$(SLICE)/setup.tcl \
+	  --lef $(SC_LEF) $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+slice-early: $(SLICE_DIR)/3_place.odb
+	signoff run signoff/$(SLICE).toml --early $(SLICE_DIR)/3_place.def
+
+slice-equiv: export RESULTS_DIR := $(SLICE_DIR)/synth
+slice-equiv: export VERILOG_FILES := $(SLICE_RTL_COPY)
+slice-equiv: export LIB_FILES := $(STD_LIB_FILES) $(foreach macro,$(SLICE_MACROS),$(LIB_DIR)/$(macro).lib)
+slice-equiv: SCAN_OUT_PORTS := scan_out
+slice-equiv: $(SLICE_DIR)/3_place.odb
+	$(call run_equiv,$(SLICE),$(SLICE_DIR)/3_place.v,$(SLICE_DIR)/logs/equiv.log)
