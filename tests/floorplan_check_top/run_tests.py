@@ -7,8 +7,9 @@ import tempfile
 from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
+INPUTS = HERE.parents[0] / "cases" / "floorplan_check_top"
 ROOT = HERE.parents[1]
-GOOD = (HERE / "good.def").read_text()
+GOOD = (INPUTS / "good.def").read_text()
 
 # name, edit of the good DEF (old, new), line that the check must print
 CASES = [
@@ -42,8 +43,8 @@ def main():
             design = Path(folder) / "case.def"
             design.write_text(text)
             code, output = run([sys.executable, "scripts/check_floorplan.py", "--level", "top", "--def", str(design),
-                                "--settings", str(HERE / "settings.tcl"), "--lef", str(HERE / "cells.lef"),
-                                "--package", str(HERE / "tiny_pkg.sv")])
+                                "--settings", str(INPUTS / "settings.tcl"), "--lef", str(INPUTS / "cells.lef"),
+                                "--package", str(INPUTS / "tiny_pkg.sv")])
             wanted_code = 0 if edit is None else 1
             if code == wanted_code and expected in output:
                 passed += 1

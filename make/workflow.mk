@@ -1,0 +1,51 @@
+# Continuous integration
+
+CI_DIR := $(BUILD)/ci
+CI_CORES ?= 4
+
+.PHONY: ci ci-function ci-slice-function ci-top-function ci-flow ci-checks ci-gate top-equiv
+
+# equivalence of the top's placed netlist with its RTL, the slices compared at their pins
+top-equiv: export RESULTS_DIR := $(TOP_DIR)/synth
+top-equiv: export VERILOG_FILES := $(TOP_RTL_COPY)
+top-equiv: export LIB_FILES := $(STD_LIB_FILES) $(foreach macro,$(TOP_MACROS),$(LIB_DIR)/$(macro).lib) $(TOP_SLICE_LIB)
+top-equiv: SYNTH_BLACKBOXES := sde_slice
+top-equiv: SCAN_OUT_PORTS := scan_out
+top-equiv: $(TOP_DIR)/3_place.odb
+	$(call run_equiv,$(TOP),$(TOP_DIR)/3_place.v,$(TOP_DIR)/logs/equiv.log)
+
+# function checks of each level: sources, testbench and mutants
+ci-slice-function:
+	signoff run signoff/sde_slice.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_DIR)/sde_slice_function
+
+ci-top-function:
+	signoff run signoff/sde_top.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_DIR)/sde_top_function
+
+ci-function: ci-slice-function ci-top-function
+
+# own checks and their bad-input tests
+ci-checks:
+	python3 tests/floorplan_check/run_tests.py
+	python3 tests/floorplan_check_top/run_tests.py
+	! python3 scripts/ci_gate.py --level sde_slice --timing tests/cases/ci_gate/violated.rpt --pending tests/cases/ci_gate/pending
+	$(MAKE) model-test
+
+# layout of each level as far as the flow goes, then its checks
+ci-slice-layout: $(SLICE_DIR)/3_place.odb
+	$(MAKE) slice-check
+	python3 scripts/slvt_share.py $(SLICE_DIR)/3_place.def
+	python3 scripts/ci_gate.py --level sde_slice --paths max --timing $(SLICE_DIR)/reports/3_place_timing.rpt
+	$(MAKE) slice-equiv
+	$(MAKE) slice-early
+
+ci-top-layout: $(TOP_DIR)/3_place.odb
+	$(MAKE) top-check
+	python3 scripts/slvt_share.py $(TOP_DIR)/3_place.def
+	python3 scripts/ci_gate.py --level sde_top --paths max --timing $(TOP_DIR)/reports/3_place_func.rpt
+	$(MAKE) top-equiv
+	$(MAKE) top-early
+
+ci-layout: ci-slice-layout ci-top-layout
+
+ci: ci-checks ci-function ci-layout latency
+	@echo "ci: all steps passed"
