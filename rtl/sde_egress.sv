@@ -3,6 +3,7 @@
 module sde_egress (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        core_rst_n,
 
   input  logic        in_valid,
   input  logic [15:0] in_vx,
@@ -37,7 +38,7 @@ module sde_egress (
 
   logic [DEPTH-1:0][RECORD_BITS-1:0] entries;
   logic [DEPTH-1:0]                  write_select;
-  logic [3:0]                        read_pointer;
+  logic [DEPTH-1:0]                  read_select;
   logic [4:0]                        count;
   logic [4:0]                        count_next;
   logic                              push;
@@ -66,7 +67,7 @@ module sde_egress (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_select <= DEPTH'(1);
-      read_pointer <= '0;
+      read_select <= DEPTH'(1);
       count <= '0;
       pipe_hold <= 1'b0;
     end else begin
@@ -74,7 +75,7 @@ module sde_egress (
         write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
       end
       if (pop) begin
-        read_pointer <= read_pointer + 4'd1;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
       count <= count_next;
       pipe_hold <= count_next >= 5'(DEPTH - sde_pkg::HOLD_FREE_LIMIT);
@@ -101,15 +102,29 @@ module sde_egress (
   logic [RECORD_BITS-1:0] skid_record;
   logic [RECORD_BITS-1:0] out_record;
 
-  assign head = entries[read_pointer];
+  // Read the head through an AND-OR tree on the one-hot pointer, which is
+  // shallower than a multiplexer on a binary one.
+  always_comb begin
+    head = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      head = head | (entries[entry] & {RECORD_BITS{read_select[entry]}});
+    end
+  end
   assign out_free = !m_axis_tvalid || m_axis_tready;
+
+  // The core reset, which comes a cycle before this unit's own, drops tvalid at once.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !core_rst_n) begin
+      m_axis_tvalid <= 1'b0;
+    end else if (out_free) begin
+      m_axis_tvalid <= skid_valid || pop || bypass;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      m_axis_tvalid <= 1'b0;
       skid_valid <= 1'b0;
     end else if (out_free) begin
-      m_axis_tvalid <= skid_valid || pop || bypass;
       skid_valid <= 1'b0;
     end else if (pop) begin
       skid_valid <= 1'b1;
@@ -139,6 +154,6 @@ module sde_egress (
   assign m_axis_tlast = out_record[59];
 
   // check that pipe_hold keeps the FIFO from overflowing
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && count == 5'(DEPTH) && !pop));
+  assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n) !(push && count == 5'(DEPTH) && !pop));
 
 endmodule

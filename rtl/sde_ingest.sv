@@ -5,6 +5,7 @@ module sde_ingest
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic core_rst_n,
 
   // ingest stream
   input  logic [LD_DATA_BITS-1:0] s_axis_tdata,
@@ -188,8 +189,9 @@ module sde_ingest
   // judged or the spine is idle. Behind the port nothing stalls within a
   // block, because the judged first beat always finds its credit, so no
   // skid buffer is needed for a registered tready.
+  // The core reset, which comes a cycle before this unit's own, drops tready at once.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !core_rst_n) begin
       s_axis_tready <= 1'b0;
     end else begin
       s_axis_tready <= settings_valid
@@ -420,18 +422,18 @@ module sde_ingest
   end
 
   // check credits and queues
-  judged_alone : assert property (@(posedge clk) disable iff (!rst_n)
+  judged_alone : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
     !(offer_go && admitted));
 
-  start_credit : assert property (@(posedge clk) disable iff (!rst_n)
+  start_credit : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
     !(start && credits[owner_index] == 2'd0));
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_checks
-    credit_limit : assert property (@(posedge clk) disable iff (!rst_n)
+    credit_limit : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
       credits[slice] <= 2'd2);
-    queue_limit : assert property (@(posedge clk) disable iff (!rst_n)
+    queue_limit : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
       !(push[slice] && queue_valid[slice][queue_write[slice]]));
-    retire_known : assert property (@(posedge clk) disable iff (!rst_n)
+    retire_known : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
       !(retire[slice] && !queue_valid[slice][queue_read[slice]]));
   end
 

@@ -72,43 +72,93 @@ module sde_maxfreq (
   assign first_bin = (bin_count == 6'd0);
   assign last_bin = (bin_count == 6'd63);
 
-  // rank the bin by |f|, power, then sign
+  // Rank each bin a stage ahead of the choice, against both values that the
+  // best can hold by then: the best so far, or the bin just before it. The
+  // choice is then a multiplexer, with no compare in its loop.
+  logic [54:0] in_key;
+  logic [54:0] rank_key;
+  logic [54:0] best_key;
   logic        above_floor;
-  logic [5:0]  best_magnitude;
-  logic [47:0] best_power;
-  logic        best_positive;
-  logic        best_found;
-  logic        better;
-  logic        take;
+  logic        beats_previous;
+  logic        beats_best;
+  logic        rank_valid;
+  logic [5:0]  rank_bin;
+  logic        rank_first;
+  logic        rank_last;
+  logic        rank_above;
+  logic        rank_beats_previous;
+  logic        rank_beats_best;
 
-  assign above_floor = in_power > in_floor;
-  assign better = {in_magnitude, in_power, in_positive} > {best_magnitude, best_power, best_positive};
-  assign take = above_floor && (first_bin || !best_found || better);
+  // order bins by |f|, then power, then sign
+  assign in_key = {in_magnitude, in_power, in_positive};
 
-  // keep the best bin
-  logic [5:0] best_f;
+  sde_greater #(.WIDTH(48)) u_above_floor (
+    .a       (in_power),
+    .b       (in_floor),
+    .greater (above_floor)
+  );
+
+  sde_greater #(.WIDTH(55)) u_beats_previous (
+    .a       (in_key),
+    .b       (rank_key),
+    .greater (beats_previous)
+  );
+
+  sde_greater #(.WIDTH(55)) u_beats_best (
+    .a       (in_key),
+    .b       (best_key),
+    .greater (beats_best)
+  );
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      if (take) begin
-        best_found <= 1'b1;
-        best_f <= in_bin;
-        best_magnitude <= in_magnitude;
-        best_power <= in_power;
-        best_positive <= in_positive;
-      end else if (first_bin) begin
-        best_found <= 1'b0;
-        best_f <= 6'd0;
-      end
+    if (!rst_n) begin
+      rank_valid <= 1'b0;
+    end else begin
+      rank_valid <= in_valid;
     end
   end
 
-  // emit at the 64th bin
+  always_ff @(posedge clk) begin
+    rank_key <= in_key;
+    rank_bin <= in_bin;
+    rank_first <= first_bin;
+    rank_last <= last_bin;
+    rank_above <= above_floor;
+    rank_beats_previous <= beats_previous;
+    rank_beats_best <= beats_best;
+  end
+
+  // keep the best bin
+  logic       best_found;
+  logic [5:0] best_f;
+  logic       took_previous;
+  logic       better;
+  logic       take;
+
+  assign better = took_previous ? rank_beats_previous : rank_beats_best;
+  assign take = rank_valid && rank_above && (rank_first || !best_found || better);
+
+  always_ff @(posedge clk) begin
+    took_previous <= take;
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      best_found <= 1'b1;
+      best_f <= rank_bin;
+      best_key <= rank_key;
+    end else if (rank_valid && rank_first) begin
+      best_found <= 1'b0;
+      best_f <= 6'd0;
+    end
+  end
+
+  // emit after the 64th bin
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= in_valid && last_bin;
+      out_valid <= rank_valid && rank_last;
     end
   end
 

@@ -2,9 +2,7 @@
 
 module sde_record_station (
   input  logic        clk,
-  input  logic        rst_n,
 
-  input  logic        in_valid,
   input  logic [15:0] in_vx,
   input  logic [15:0] in_vz,
   input  logic        in_saturated,
@@ -14,7 +12,6 @@ module sde_record_station (
   input  logic [1:0]  in_slice,
   input  logic [3:0]  in_no_flow,
 
-  output logic        out_valid,
   output logic [15:0] out_vx,
   output logic [15:0] out_vz,
   output logic        out_saturated,
@@ -25,14 +22,7 @@ module sde_record_station (
   output logic [3:0]  out_no_flow
 );
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_valid <= 1'b0;
-    end else begin
-      out_valid <= in_valid;
-    end
-  end
-
+  // The tracker's own stage selects qualify the record, so it crosses without a valid bit.
   always_ff @(posedge clk) begin
     out_vx <= in_vx;
     out_vz <= in_vz;

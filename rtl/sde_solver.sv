@@ -16,7 +16,7 @@ module sde_solver (
   input  logic [1:0][1:0][3:0][15:0] cfg_p,
   input  logic [1:0][3:0]            cfg_shift,
 
-  output logic                       out_valid,
+  output logic [2:0]                 out_select,
   output logic [15:0]                out_vx,
   output logic [15:0]                out_vz,
   output logic                       out_saturated,
@@ -37,7 +37,7 @@ module sde_solver (
   logic       gated_clk;
 
   // gate the stage clock while idle
-  assign gate_enable = (|request) || valid1 || valid2 || valid3 || valid4 || valid5 || out_valid || (spacing != 2'd0) || !rst_n;
+  assign gate_enable = (|request) || valid1 || valid2 || valid3 || valid4 || valid5 || (|out_select) || (spacing != 2'd0) || !rst_n;
 
   sde_clock_gate u_clock_gate (
     .clk         (clk),
@@ -70,14 +70,14 @@ module sde_solver (
     grant[winner] = issue;
   end
 
-  // Issue at most every third cycle, because the tracker takes three cycles an update.
+  // Issue at most every fourth cycle, because the tracker takes four cycles an update.
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       last_slice <= 2'd0;
       spacing <= 2'd0;
     end else if (issue) begin
       last_slice <= winner;
-      spacing <= 2'd2;
+      spacing <= 2'd3;
     end else if (spacing != 2'd0) begin
       spacing <= spacing - 2'd1;
     end
@@ -153,7 +153,9 @@ module sde_solver (
   logic signed [24:0] sum_z;
   logic signed [24:0] rounded_x3;
   logic signed [24:0] rounded_z3;
-  logic [3:0]         shift3;
+  logic [8:0]         shift_select_x3;
+  logic [8:0]         shift_select_z3;
+  logic [7:0]         shift_mask3;
   logic [12:0]        region3;
   logic [5:0]         window3;
   logic [1:0]         slice3;
@@ -179,7 +181,11 @@ module sde_solver (
   always_ff @(posedge gated_clk) begin
     rounded_x3 <= sum_x;
     rounded_z3 <= sum_z;
-    shift3 <= shift2;
+    // Decode the shift one-hot, with a copy for each part to halve the select
+    // fan-out, and as a mask of the low s bits for the range check.
+    shift_select_x3 <= 9'd1 << shift2;
+    shift_select_z3 <= 9'd1 << shift2;
+    shift_mask3 <= 8'((9'd1 << shift2) - 9'd1);
     region3 <= region2;
     window3 <= window2;
     slice3 <= slice2;
@@ -200,17 +206,19 @@ module sde_solver (
   logic [3:0]         no_flow4;
 
   sde_solver_round u_round_x (
-    .value     (rounded_x3),
-    .shift     (shift3),
-    .result    (v_x),
-    .saturated (saturated_x)
+    .value        (rounded_x3),
+    .shift_select (shift_select_x3),
+    .shift_mask   (shift_mask3),
+    .result       (v_x),
+    .saturated    (saturated_x)
   );
 
   sde_solver_round u_round_z (
-    .value     (rounded_z3),
-    .shift     (shift3),
-    .result    (v_z),
-    .saturated (saturated_z)
+    .value        (rounded_z3),
+    .shift_select (shift_select_z3),
+    .shift_mask   (shift_mask3),
+    .result       (v_z),
+    .saturated    (saturated_z)
   );
 
   always_ff @(posedge gated_clk) begin
@@ -278,11 +286,15 @@ module sde_solver (
     speed = speed + (34'(upper_z5) <<< 16) + (34'(cross_z5) <<< 9) + 34'(signed'({1'b0, lower_z5}));
   end
 
+  // Mark each record valid for its tracker macro, one-hot, so that the tracker
+  // can start its read from here while the record crosses the station.
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
+      out_select <= '0;
     end else begin
-      out_valid <= valid5;
+      for (int macro = 0; macro < 3; macro++) begin
+        out_select[macro] <= valid5 && region5[12:11] == macro[1:0];
+      end
     end
   end
 

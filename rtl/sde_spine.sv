@@ -55,6 +55,9 @@ module sde_spine
 
   logic core_rst_n;
   logic apb_rst_n;
+  logic ingest_rst_n;
+  logic settings_rst_n;
+  logic bridge_rst_n;
 
   // settings
   logic                            settings_req;
@@ -109,9 +112,24 @@ module sde_spine
     .rst_n_out (apb_rst_n)
   );
 
+  // Register the core reset once for each unit, so that the synchroniser
+  // drives a few loads and each copy stays beside its unit.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      ingest_rst_n <= 1'b0;
+      settings_rst_n <= 1'b0;
+      bridge_rst_n <= 1'b0;
+    end else begin
+      ingest_rst_n <= 1'b1;
+      settings_rst_n <= 1'b1;
+      bridge_rst_n <= 1'b1;
+    end
+  end
+
   sde_ingest u_ingest (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (ingest_rst_n),
+    .core_rst_n     (core_rst_n),
     .s_axis_tdata   (s_axis_tdata),
     .s_axis_region  (s_axis_region),
     .s_axis_tlast   (s_axis_tlast),
@@ -135,7 +153,7 @@ module sde_spine
 
   sde_settings u_settings (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (settings_rst_n),
     .settings_req   (settings_req),
     .settings_ack   (settings_ack),
     .bundle_floor   (bundle_floor),
@@ -151,7 +169,7 @@ module sde_spine
 
   sde_core_bridge u_core_bridge (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (bridge_rst_n),
     .trk_req      (trk_req),
     .req_clear    (req_clear),
     .req_region   (req_region),

@@ -5,7 +5,11 @@ module sde_tracker (
   input  logic        rst_n,
   input  logic        scan_en,
 
-  input  logic        in_valid,
+  // read request from the solver, a cycle ahead of the record
+  input  logic [2:0]  request_select,
+  input  logic [10:0] request_address,
+
+  // record from the station
   input  logic [15:0] in_vx,
   input  logic [15:0] in_vz,
   input  logic        in_saturated,
@@ -33,9 +37,24 @@ module sde_tracker (
   output logic [3:0]  out_no_flow
 );
 
+  typedef struct packed {
+    logic [15:0] vx;
+    logic [15:0] vz;
+    logic        saturated;
+    logic [31:0] speed;
+    logic [12:0] region;
+    logic [5:0]  window;
+    logic [1:0]  slice;
+    logic [3:0]  no_flow;
+  } record_t;
+
   logic              clearing;
   logic [10:0]       clear_address;
+  logic [2:0]        read_select;
+  logic [2:0]        capture_select;
+  logic [2:0]        compare_select;
   logic              read_stage;
+  logic              capture_stage;
   logic              compare_stage;
   logic              pending;
   logic              access_stage1;
@@ -48,8 +67,12 @@ module sde_tracker (
   logic              gate_enable;
   logic              gated_clk;
 
+  assign read_stage = |read_select;
+  assign capture_stage = |capture_select;
+  assign compare_stage = |compare_select;
+
   // gate the stage clock while idle
-  assign gate_enable = in_valid || trk_start || clearing || pending || access_stage1 || access_stage2 || trk_done || read_stage || compare_stage || out_valid || (|ram_ce) || !rst_n;
+  assign gate_enable = (|request_select) || trk_start || clearing || pending || access_stage1 || access_stage2 || trk_done || read_stage || capture_stage || compare_stage || out_valid || (|ram_ce) || !rst_n;
 
   sde_clock_gate u_clock_gate (
     .clk         (clk),
@@ -101,63 +124,80 @@ module sde_tracker (
 
   assign trk_clearing = clearing;
 
-  // hold the record during its update
-  logic [1:0]  job_macro;
-  logic [31:0] job_speed;
-
-  always_ff @(posedge gated_clk) begin
-    if (in_valid) begin
-      job_macro <= in_region[12:11];
-      job_speed <= in_speed;
-      out_vx <= in_vx;
-      out_vz <= in_vz;
-      out_saturated <= in_saturated;
-      out_region <= in_region;
-      out_window <= in_window;
-      out_slice <= in_slice;
-      out_no_flow <= in_no_flow;
-    end
-  end
-
-  // step the update: read in c, compare in c+1, write in c+2
+  // step the update: read in c, capture the word in c+1, compare in c+2, write in c+3
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
-      read_stage <= 1'b0;
-      compare_stage <= 1'b0;
+      read_select <= '0;
+      capture_select <= '0;
+      compare_select <= '0;
       out_valid <= 1'b0;
     end else begin
-      read_stage <= in_valid;
-      compare_stage <= read_stage;
+      read_select <= request_select;
+      capture_select <= read_select;
+      compare_select <= capture_select;
       out_valid <= compare_stage;
     end
   end
 
-  // compare with each macro's word, then pick the job's macro
-  logic [2:0] raises;
-  logic       update;
+  // Carry the record along the stages on every edge. The selects say which
+  // stage holds a record, so the record itself needs no load enable.
+  record_t capture_record;
+  record_t compare_record;
+
+  always_ff @(posedge gated_clk) begin
+    capture_record <= {in_vx, in_vz, in_saturated, in_speed, in_region, in_window, in_slice, in_no_flow};
+    compare_record <= capture_record;
+  end
+
+  // Register the word that the update read, so that the macro output meets
+  // only a multiplexer before a flop.
+  logic [32:0] read_word;
+  logic        stored_valid;
+  logic [31:0] stored_speed;
 
   always_comb begin
+    read_word = '0;
     for (int macro = 0; macro < 3; macro++) begin
-      raises[macro] = !ram_rd[macro][38] || job_speed > ram_rd[macro][31:0];
+      read_word = read_word | ({33{capture_select[macro]}} & {ram_rd[macro][38], ram_rd[macro][31:0]});
     end
   end
 
-  assign update = compare_stage && !(|out_no_flow) && raises[job_macro];
-
   always_ff @(posedge gated_clk) begin
-    if (compare_stage) begin
-      out_peak <= update;
-    end
+    {stored_valid, stored_speed} <= read_word;
+  end
+
+  // compare with the stored word
+  logic faster;
+  logic update;
+
+  sde_greater #(.WIDTH(32)) u_faster (
+    .a       (compare_record.speed),
+    .b       (stored_speed),
+    .greater (faster)
+  );
+
+  assign update = !(|compare_record.no_flow) && (!stored_valid || faster);
+
+  // hand the record on with its peak flag
+  always_ff @(posedge gated_clk) begin
+    out_vx <= compare_record.vx;
+    out_vz <= compare_record.vz;
+    out_saturated <= compare_record.saturated;
+    out_peak <= update;
+    out_region <= compare_record.region;
+    out_window <= compare_record.window;
+    out_slice <= compare_record.slice;
+    out_no_flow <= compare_record.no_flow;
   end
 
   // An APB access waits while an update of its macro is between its read and its write.
   logic [1:0] access_macro;
-  logic       blocked;
+  logic [2:0] busy;
   logic       access_go;
 
   assign access_macro = trk_region[12:11];
-  assign blocked = (in_valid && in_region[12:11] == access_macro) || ((read_stage || compare_stage) && job_macro == access_macro);
-  assign access_go = pending && !blocked;
+  assign busy = request_select | read_select | capture_select | compare_select;
+  assign access_go = pending && !busy[access_macro];
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -194,34 +234,38 @@ module sde_tracker (
     end
   end
 
-  // drive the macro inputs
+  // Drive the macro enables. The sources never meet on one macro: the clearing
+  // pass runs alone, updates come four cycles apart and an access waits.
   always_ff @(posedge gated_clk) begin
     for (int macro = 0; macro < 3; macro++) begin
       if (!rst_n) begin
         ram_ce[macro] <= 1'b0;
         ram_we[macro] <= 1'b0;
-      end else if (clearing) begin
-        ram_ce[macro] <= 1'b1;
-        ram_we[macro] <= 1'b1;
-        ram_addr[macro] <= clear_address;
-        ram_wd[macro] <= '0;
-      end else if (in_valid && in_region[12:11] == macro[1:0]) begin
-        ram_ce[macro] <= !(|in_no_flow);
-        ram_we[macro] <= 1'b0;
-        ram_addr[macro] <= in_region[10:0];
-        ram_wd[macro] <= {1'b1, in_window, in_speed};
-      end else if (compare_stage && job_macro == macro[1:0]) begin
-        ram_ce[macro] <= update;
-        ram_we[macro] <= update;
-      end else if (access_go && access_macro == macro[1:0]) begin
-        ram_ce[macro] <= 1'b1;
-        ram_we[macro] <= trk_clear;
-        ram_addr[macro] <= trk_region[10:0];
-        ram_wd[macro] <= '0;
       end else begin
-        ram_ce[macro] <= 1'b0;
-        ram_we[macro] <= 1'b0;
+        ram_ce[macro] <= clearing
+                         || request_select[macro]
+                         || (compare_select[macro] && update)
+                         || (access_go && access_macro == macro[1:0]);
+        ram_we[macro] <= clearing
+                         || (compare_select[macro] && update)
+                         || (access_go && access_macro == macro[1:0] && trk_clear);
       end
+    end
+  end
+
+  // Load the address and data on every edge, for the access when nothing else claims them.
+  always_ff @(posedge gated_clk) begin
+    for (int macro = 0; macro < 3; macro++) begin
+      if (clearing) begin
+        ram_addr[macro] <= clear_address;
+      end else if (request_select[macro]) begin
+        ram_addr[macro] <= request_address;
+      end else if (compare_select[macro]) begin
+        ram_addr[macro] <= compare_record.region[10:0];
+      end else begin
+        ram_addr[macro] <= trk_region[10:0];
+      end
+      ram_wd[macro] <= compare_select[macro] ? {1'b1, compare_record.window, compare_record.speed} : '0;
     end
   end
 

@@ -35,6 +35,30 @@ module sde_velocity_path (
   output logic                       pipe_hold
 );
 
+  // Register the core reset once for each unit, so that the synchroniser
+  // drives a few loads and each copy stays beside its unit.
+  logic finder_rst_n;
+  logic gather_rst_n;
+  logic solver_rst_n;
+  logic tracker_rst_n;
+  logic egress_rst_n;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      finder_rst_n <= 1'b0;
+      gather_rst_n <= 1'b0;
+      solver_rst_n <= 1'b0;
+      tracker_rst_n <= 1'b0;
+      egress_rst_n <= 1'b0;
+    end else begin
+      finder_rst_n <= 1'b1;
+      gather_rst_n <= 1'b1;
+      solver_rst_n <= 1'b1;
+      tracker_rst_n <= 1'b1;
+      egress_rst_n <= 1'b1;
+    end
+  end
+
   // find each link's maximum frequency
   logic [7:0]        found_valid;
   logic [7:0][5:0]   found_f;
@@ -47,7 +71,7 @@ module sde_velocity_path (
   for (genvar link = 0; link < 8; link++) begin : g_link
     sde_maxfreq u_maxfreq (
       .clk         (clk),
-      .rst_n       (rst_n),
+      .rst_n       (finder_rst_n),
       .link_power  (link_power[link]),
       .link_bin    (link_bin[link]),
       .link_angle  (link_angle[link]),
@@ -78,7 +102,7 @@ module sde_velocity_path (
   for (genvar slice = 0; slice < 4; slice++) begin : g_slice
     sde_gather u_gather (
       .clk         (clk),
-      .rst_n       (rst_n),
+      .rst_n       (gather_rst_n),
       .in_valid    (found_valid[2*slice+1:2*slice]),
       .in_f        (found_f[2*slice+1:2*slice]),
       .in_no_flow  (found_no_flow[2*slice+1:2*slice]),
@@ -97,7 +121,7 @@ module sde_velocity_path (
   end
 
   // solve the velocity
-  logic        solved_valid;
+  logic [2:0]  solved_select;
   logic [15:0] solved_vx;
   logic [15:0] solved_vz;
   logic        solved_saturated;
@@ -109,7 +133,7 @@ module sde_velocity_path (
 
   sde_solver u_solver (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (solver_rst_n),
     .scan_en       (scan_en),
     .request       (request),
     .grant         (grant),
@@ -120,7 +144,7 @@ module sde_velocity_path (
     .in_gen        (gathered_gen),
     .cfg_p         (cfg_p),
     .cfg_shift     (cfg_shift),
-    .out_valid     (solved_valid),
+    .out_select    (solved_select),
     .out_vx        (solved_vx),
     .out_vz        (solved_vz),
     .out_saturated (solved_saturated),
@@ -132,7 +156,6 @@ module sde_velocity_path (
   );
 
   // cross to the tracker column
-  logic        station_valid;
   logic [15:0] station_vx;
   logic [15:0] station_vz;
   logic        station_saturated;
@@ -144,8 +167,6 @@ module sde_velocity_path (
 
   sde_record_station u_station (
     .clk           (clk),
-    .rst_n         (rst_n),
-    .in_valid      (solved_valid),
     .in_vx         (solved_vx),
     .in_vz         (solved_vz),
     .in_saturated  (solved_saturated),
@@ -154,7 +175,6 @@ module sde_velocity_path (
     .in_window     (solved_window),
     .in_slice      (solved_slice),
     .in_no_flow    (solved_no_flow),
-    .out_valid     (station_valid),
     .out_vx        (station_vx),
     .out_vz        (station_vz),
     .out_saturated (station_saturated),
@@ -177,39 +197,41 @@ module sde_velocity_path (
   logic [3:0]  tracked_no_flow;
 
   sde_tracker u_tracker (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .in_valid      (station_valid),
-    .in_vx         (station_vx),
-    .in_vz         (station_vz),
-    .in_saturated  (station_saturated),
-    .in_speed      (station_speed),
-    .in_region     (station_region),
-    .in_window     (station_window),
-    .in_slice      (station_slice),
-    .in_no_flow    (station_no_flow),
-    .trk_clearing  (trk_clearing),
-    .trk_start     (trk_start),
-    .trk_clear     (trk_clear),
-    .trk_region    (trk_region),
-    .trk_done      (trk_done),
-    .trk_word      (trk_word),
-    .out_valid     (tracked_valid),
-    .out_vx        (tracked_vx),
-    .out_vz        (tracked_vz),
-    .out_saturated (tracked_saturated),
-    .out_peak      (tracked_peak),
-    .out_region    (tracked_region),
-    .out_window    (tracked_window),
-    .out_slice     (tracked_slice),
-    .out_no_flow   (tracked_no_flow)
+    .clk             (clk),
+    .rst_n           (tracker_rst_n),
+    .scan_en         (scan_en),
+    .request_select  (solved_select),
+    .request_address (solved_region[10:0]),
+    .in_vx           (station_vx),
+    .in_vz           (station_vz),
+    .in_saturated    (station_saturated),
+    .in_speed        (station_speed),
+    .in_region       (station_region),
+    .in_window       (station_window),
+    .in_slice        (station_slice),
+    .in_no_flow      (station_no_flow),
+    .trk_clearing    (trk_clearing),
+    .trk_start       (trk_start),
+    .trk_clear       (trk_clear),
+    .trk_region      (trk_region),
+    .trk_done        (trk_done),
+    .trk_word        (trk_word),
+    .out_valid       (tracked_valid),
+    .out_vx          (tracked_vx),
+    .out_vz          (tracked_vz),
+    .out_saturated   (tracked_saturated),
+    .out_peak        (tracked_peak),
+    .out_region      (tracked_region),
+    .out_window      (tracked_window),
+    .out_slice       (tracked_slice),
+    .out_no_flow     (tracked_no_flow)
   );
 
   // queue the records for the east port
   sde_egress u_egress (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (egress_rst_n),
+    .core_rst_n    (rst_n),
     .in_valid      (tracked_valid),
     .in_vx         (tracked_vx),
     .in_vz         (tracked_vz),

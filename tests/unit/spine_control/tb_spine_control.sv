@@ -64,6 +64,7 @@ module tb_spine_control;
   // spine wiring
   logic core_rst_n;
   logic apb_rst_n;
+  logic unit_rst_n;
   logic                              settings_req;
   logic                              settings_ack;
   logic [FLOOR_BITS-1:0]             bundle_floor;
@@ -122,9 +123,19 @@ module tb_spine_control;
     .rst_n_out (apb_rst_n)
   );
 
+  // one register stage of the core reset, as the spine gives each unit
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      unit_rst_n <= 1'b0;
+    end else begin
+      unit_rst_n <= 1'b1;
+    end
+  end
+
   sde_ingest u_ingest (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (unit_rst_n),
+    .core_rst_n     (core_rst_n),
     .s_axis_tdata   (s_axis_tdata),
     .s_axis_region  (s_axis_region),
     .s_axis_tlast   (s_axis_tlast),
@@ -148,7 +159,7 @@ module tb_spine_control;
 
   sde_settings u_settings (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (unit_rst_n),
     .settings_req   (settings_req),
     .settings_ack   (settings_ack),
     .bundle_floor   (bundle_floor),
@@ -164,7 +175,7 @@ module tb_spine_control;
 
   sde_core_bridge u_core_bridge (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (unit_rst_n),
     .trk_req      (trk_req),
     .req_clear    (req_clear),
     .req_region   (req_region),
@@ -447,7 +458,7 @@ module tb_spine_control;
   endfunction
 
   always @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!unit_rst_n) begin
       trk_clearing <= 1'b1;
       clear_count <= 0;
       trk_open <= 1'b0;
@@ -955,6 +966,9 @@ module tb_spine_control;
         rst_n = 1'b0;
       end
     join
+    @(posedge clk);
+    check(!$isunknown(s_axis_tready) && !s_axis_tready, "core reset: s_axis_tready not low at the first edge");
+    // the units take the reset from their own register stage, one edge later
     @(posedge clk);
     check_quiet("core reset");
     check(!settings_valid && errors == '0, "core reset kept settings-valid or errors");

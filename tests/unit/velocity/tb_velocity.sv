@@ -759,7 +759,7 @@ module tb_velocity;
         tracker_access(1'b0, region, final_word);
 
         // a request open from the read to the write must wait for the write
-        waits = (start_cycle >= read_cycle) && (start_cycle <= read_cycle + 2);
+        waits = (start_cycle >= read_cycle) && (start_cycle <= read_cycle + 3);
         checks++;
         if (clear) begin
           if (!peak && final_word == 39'd0) begin

@@ -2,6 +2,7 @@ rtl/sde_pkg.sv
 models/fakeram7_2048x39.v
 models/ICGx1_ASAP7_75t_R.v
 rtl/sde_clock_gate.sv
+rtl/sde_greater.sv
 rtl/sde_maxfreq.sv
 rtl/sde_gather.sv
 rtl/sde_solver_round.sv
