@@ -17,7 +17,7 @@ In scan shift both run at 200 MHz.
 
 Both resets are active low and may assert at any time. Each is released
 inside the block by its own synchroniser, two edges of its clock after the
-pin rises. You may reset either domain alone. Drive ``test_mode`` high only
+pin rises, and the spine's core units one edge later. You may reset either domain alone. Drive ``test_mode`` high only
 in test, because it bypasses the reset synchronisers.
 
 Bring-up

@@ -270,8 +270,9 @@ Spine
      - Wrappers of ``ICGx1_ASAP7_75t_R``, a two-flop synchroniser and a reset
        synchroniser
 
-The tracker handles one update at a time. An update reads its word in cycle c
-and writes it in cycle c+2. After every core reset the tracker writes zero to
+The tracker handles one update at a time. An update reads its word in cycle c,
+registers the macro's output, compares in cycle c+2 and writes in cycle c+3,
+so every macro input comes from a flop. After every core reset the tracker writes zero to
 all 2,048 words of its three macros in parallel (2,048 cycles), because the
 macros power up with random contents and a random valid word could hold a
 false peak for ever. ``s_axis_tready`` stays low and tracker accesses from APB
@@ -333,7 +334,11 @@ The modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift``
 (``scan_en`` = 1, ``test_mode`` = 1, both clocks at 200 MHz).
 
 Each level releases each domain's reset through its own ``sde_reset_sync``:
-the reset asserts at once and ends two edges after the pin rises. Every other
+the reset asserts at once and ends two edges after the pin rises. In the spine
+the synchronised core reset passes through one register for each unit, so the
+spine's units leave reset three edges after ``rst_n`` rises, and the slices
+after two. The flops of ``s_axis_tready`` and ``m_axis_tvalid`` take the
+synchroniser's output directly and fall at the first edge of a core reset. Every other
 flop has a synchronous reset, because no ASAP7 scan flop has an asynchronous
 one. Every clock gate's enable includes its domain's synchronised reset, so
 gated flops see the reset. In ``test_mode`` the synchronisers are bypassed.
