@@ -40,6 +40,7 @@
       "rtl/sde_egress.sv",
       "rtl/sde_fbus_station.sv",
       "rtl/sde_gather.sv",
+      "rtl/sde_greater.sv",
       "rtl/sde_handshake_source.sv",
       "rtl/sde_ingest.sv",
       "rtl/sde_maxfreq.sv",

@@ -13,6 +13,7 @@
     "rtl/sde_fft64.sv",
     "rtl/sde_fft_stage.sv",
     "rtl/sde_gather.sv",
+    "rtl/sde_greater.sv",
     "rtl/sde_handshake_source.sv",
     "rtl/sde_ingest.sv",
     "rtl/sde_loader.sv",

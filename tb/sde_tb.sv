@@ -34,6 +34,21 @@ module sde_tb;
   // Blocks whose first beat is taken this long after the bench saw COMMIT_BUSY fall must use the new bundle.
   localparam int COMMIT_MARGIN = 16;
 
+  // After a core reset s_axis_tready rises at most this many cycles after the clearing pass can have ended,
+  // and each later first beat waits at most this long after the last beat before it while a slice has a credit.
+  localparam int READY_MARGIN = 16;
+  localparam int FIRST_BEAT_WAIT = 8;
+
+  // A slice is certainly reading a set from its block's window-0 record until its window-30 record leaves.
+  // The egress FIFO holds 16 records and pipe_hold stops the slices before it fills, so the slice cannot
+  // have read window 47 while 17 of its records are still on their way.
+  localparam int BUSY_LAST_WINDOW = 30;
+
+  // STATUS and ERRORS follow the core through synchronisers, so they are read this long after an event.
+  localparam int FLAG_SETTLE_CYCLES = 300;
+  localparam int STATUS_SETTLE_PCLK = 8;
+  localparam int STATUS_POLL_CYCLES = 4096;
+
   typedef enum int {SINK_READY, SINK_STALL, SINK_DUTY} sink_mode_t;
 
   // clocks and resets
@@ -127,6 +142,8 @@ module sde_tb;
   string case_root = "tests/cases/";
   logic [31:0] meta [4];
   logic [147:0] stream [MAX_BEATS];
+  logic [147:0] stream_copy [MAX_BEATS];
+  int block_order [MAX_BLOCKS];
   logic [31:0] settings_a [7];
   logic [31:0] settings_b [7];
   logic [63:0] expect_a [MAX_RECORDS];
@@ -222,6 +239,11 @@ module sde_tb;
   int commit_start_cycle = 0;
   int commit_seen_cycle = 0;
   bit commit_busy_seen = 0;
+  int pclk_count = 0;
+  int apb_release_pclk = 0;
+  bit busy_tracking = 0;
+  bit commit_open = 0;
+  int status_busy_checks = 0;
 
   // --------------------------------------------------------------------------
   // Reporting
@@ -288,6 +310,9 @@ module sde_tb;
   end
 
   always @(posedge pclk) begin
+    pclk_count++;
+    if (!presetn)
+      apb_release_pclk = pclk_count;
     apb_in_reset_at_edge = !presetn;
   end
 
@@ -378,6 +403,53 @@ module sde_tb;
              cycle, name, beat_count, block_count, good, record_count, tracker_count);
   endtask
 
+  // Send the stream's blocks in block_order. Blocks of one region must keep their order, so that records,
+  // peak flags and tracker words stay those of the case.
+  function automatic void reorder_blocks();
+    int start [MAX_BLOCKS + 1];
+    int region [MAX_BLOCKS];
+    bit good [MAX_BLOCKS];
+    int expected [MAX_BLOCKS];
+    bit used [MAX_BLOCKS];
+    int position;
+    int block;
+
+    for (int index = 0; index <= block_count; index++)
+      start[index] = block_start[index];
+    for (int index = 0; index < block_count; index++) begin
+      region[index] = block_region[index];
+      good[index] = block_good[index];
+      expected[index] = block_expect[index];
+      used[index] = 0;
+    end
+    for (int beat = 0; beat < beat_count; beat++)
+      stream_copy[beat] = stream[beat];
+
+    position = 0;
+    for (int index = 0; index < block_count; index++) begin
+      block = block_order[index];
+      if (block < 0 || block >= block_count || used[block]) begin
+        fail($sformatf("block order names block %0d twice or out of range", block));
+        return;
+      end
+      used[block] = 1;
+      for (int earlier = 0; earlier < index; earlier++)
+        if (region[block_order[earlier]] == region[block] && block_order[earlier] > block)
+          fail($sformatf("block order sends block %0d after a later block of region %0d", block, region[block]));
+      block_start[index] = position;
+      block_region[index] = region[block];
+      block_good[index] = good[block];
+      block_expect[index] = expected[block];
+      if (good[block])
+        exp_stream_block[expected[block]] = index;
+      for (int beat = start[block]; beat < start[block + 1]; beat++) begin
+        stream[position] = stream_copy[beat];
+        position++;
+      end
+    end
+    block_start[block_count] = position;
+  endfunction
+
   // --------------------------------------------------------------------------
   // Scoreboard
 
@@ -396,6 +468,7 @@ module sde_tb;
   function automatic void scoreboard_arm(int first, int last);
     int good;
     int region;
+    busy_tracking = 1;
     for (int block = first; block < last; block++) begin
       good = block_expect[block];
       if (good >= 0) begin
@@ -851,15 +924,45 @@ module sde_tb;
       fail($sformatf("write to %03h took %0d wait states", address, waits));
   endtask
 
+  // Slices that are reading a set for certain, or none while the model of them does not hold
+  function automatic logic [3:0] busy_slices();
+    logic [3:0] busy;
+    busy = '0;
+    if (!busy_tracking || core_reset_request || core_in_reset_at_edge || !presetn ||
+        pclk_count - apb_release_pclk < STATUS_SETTLE_PCLK)
+      return '0;
+    for (int good = 0; good < good_count; good++)
+      if (exp_armed[good] && exp_slice[good] >= 0 && exp_window[good] <= BUSY_LAST_WINDOW)
+        busy[exp_slice[good]] = 1'b1;
+    return busy;
+  endfunction
+
   task automatic apb_read(input logic [11:0] address, output logic [31:0] data, input logic expect_error);
     logic error;
     int waits;
+    logic [3:0] busy;
     @(negedge pclk);
+    busy = busy_slices();
     apb_access(1'b0, address, '0, data, error, waits);
+    busy = busy & busy_slices();
     if (error !== expect_error)
       fail($sformatf("read of %03h ended with pslverr %b, expected %b", address, error, expect_error));
     if (waits != 0)
       fail($sformatf("read of %03h took %0d wait states", address, waits));
+
+    // unused bits, COMMIT_BUSY only for a COMMIT written, and SLICE_BUSY of every slice in mid-block
+    if (address == REG_STATUS && !error) begin
+      if ((data & ~STATUS_USED) != 0)
+        fail($sformatf("STATUS %08h has unused bits set", data));
+      if (data[STATUS_COMMIT_BUSY] && !commit_open)
+        fail($sformatf("STATUS %08h shows COMMIT_BUSY with no COMMIT written", data));
+      if ((data[STATUS_SLICE_BUSY +: 4] & busy) != busy)
+        fail($sformatf("STATUS %08h: SLICE_BUSY misses slices %04b, which are in mid-block", data, busy));
+      if (busy != '0)
+        status_busy_checks++;
+    end
+    if (address == REG_ERRORS && !error && (data & ~ERRORS_USED) != 0)
+      fail($sformatf("ERRORS %08h has unused bits set", data));
   endtask
 
   task automatic apb_expect(input logic [11:0] address, input logic [31:0] value, input string name);
@@ -896,17 +999,26 @@ module sde_tb;
                  $sformatf("settings register %03h", SETTINGS_ADDR[index]));
   endtask
 
+  // Every acknowledged COMMIT starts a new generation
   task automatic commit_settings(input int limit_cycles);
     logic [31:0] status;
+    logic generation;
+    wait_status((32'(1) << STATUS_COMMIT_BUSY) | (32'(1) << STATUS_SETTINGS_VALID), 32'(1) << STATUS_SETTINGS_VALID,
+                1000, "bundle before the COMMIT", status);
+    generation = status[STATUS_GENERATION];
     @(negedge pclk);
     commit_start_cycle = cycle;
+    commit_open = 1;
     apb_write(REG_CTRL, 32'(1) << CTRL_COMMIT, 1'b0);
     apb_read(REG_STATUS, status, 1'b0);
     commit_busy_seen = status[STATUS_COMMIT_BUSY];
     wait_status((32'(1) << STATUS_COMMIT_BUSY) | (32'(1) << STATUS_SETTINGS_VALID), 32'(1) << STATUS_SETTINGS_VALID,
                 limit_cycles, "COMMIT", status);
+    commit_open = 0;
     commit_seen_cycle = cycle;
     $display("[%0d] settings committed (COMMIT written at cycle %0d), STATUS %08h", cycle, commit_start_cycle, status);
+    if (status[STATUS_GENERATION] == generation)
+      fail($sformatf("STATUS.GENERATION stayed %0b across the COMMIT", generation));
   endtask
 
   task automatic program_settings(input bit bundle_b);
@@ -964,11 +1076,20 @@ module sde_tb;
       fail($sformatf("input stream stuck at beat %0d of %0d for %0d cycles", source_next, beat, limit_cycles));
   endtask
 
+  // Read STATUS now and then while the records arrive, which checks SLICE_BUSY in mid-block
   task automatic wait_records(input int limit_cycles);
     int start;
+    int polled;
+    logic [31:0] status;
     start = cycle;
-    while (blocks_done * WINDOWS < records_expected && cycle - start <= limit_cycles)
+    polled = cycle;
+    while (blocks_done * WINDOWS < records_expected && cycle - start <= limit_cycles) begin
+      if (cycle - polled >= STATUS_POLL_CYCLES) begin
+        apb_read(REG_STATUS, status, 1'b0);
+        polled = cycle;
+      end
       @(posedge clk);
+    end
     if (blocks_done * WINDOWS < records_expected) begin
       fail($sformatf("%0d of %0d blocks complete after %0d cycles", blocks_done, records_expected / WINDOWS,
                      cycle - start));
@@ -1041,6 +1162,38 @@ module sde_tb;
     apb_expect(REG_ERRORS, 32'h0, "ERRORS");
   endtask
 
+  // Once every record has left, no slice is busy and the settings are steady
+  task automatic check_status_idle();
+    logic [31:0] status;
+    logic [31:0] mask;
+    mask = (32'hF << STATUS_SLICE_BUSY) | (32'(1) << STATUS_CLEARING) | (32'(1) << STATUS_CORE_RESET) |
+           (32'(1) << STATUS_COMMIT_BUSY) | (32'(1) << STATUS_SETTINGS_VALID);
+    apb_read(REG_STATUS, status, 1'b0);
+    if ((status & mask) != (32'(1) << STATUS_SETTINGS_VALID))
+      fail($sformatf("STATUS %08h once every record has left, expected SETTINGS_VALID alone and no slice busy", status));
+    $display("[%0d] STATUS %08h at the end, SLICE_BUSY checked in mid-block %0d times", cycle, status,
+             status_busy_checks);
+  endtask
+
+  // With the source always valid, tready rises when the clearing pass ends, and while a slice holds a credit
+  // each block's first beat follows the last beat before it within a few cycles
+  function automatic void check_entry_timing(int first, int last);
+    bit repeated;
+    if (block_first_cycle[first] > core_release_cycle + CLEARING_CYCLES + READY_MARGIN)
+      fail($sformatf("block %0d entered %0d cycles after the core reset, later than the clearing pass allows",
+                     first, block_first_cycle[first] - core_release_cycle));
+    for (int block = first + 1; block < last; block++) begin
+      repeated = 0;
+      for (int earlier = first; earlier < block; earlier++)
+        if (block_region[earlier] == block_region[block])
+          repeated = 1;
+      if (!repeated && block_first_cycle[block] - block_first_cycle[block - 1] >
+          block_start[block] - block_start[block - 1] + FIRST_BEAT_WAIT)
+        fail($sformatf("block %0d entered %0d cycles after block %0d, with credits that the reset must have returned",
+                       block, block_first_cycle[block] - block_first_cycle[block - 1], block - 1));
+    end
+  endfunction
+
   // Program, send every block and check every record and tracker word
   task automatic run_case(input string name, input bit first_after_reset);
     load_case(name, 1'b0);
@@ -1061,6 +1214,7 @@ module sde_tb;
   task automatic core_reset_enter();
     @(posedge clk);
     core_reset_request = 1;
+    busy_tracking = 0;
     source_enable = 0;
     clk_cycles(4);
     model_reset();
@@ -1103,6 +1257,7 @@ module sde_tb;
     wait_source(beat_count, 150000);
     wait_records(150000);
     check_slice_order(8);
+    check_entry_timing(0, 8);
     check_tracker();
     check_errors_clear();
 
@@ -1183,6 +1338,7 @@ module sde_tb;
     wait_status(32'(1) << STATUS_CORE_RESET, 32'(1) << STATUS_CORE_RESET, 1000, "core reset", status);
     if (status[STATUS_SETTINGS_VALID])
       fail($sformatf("STATUS %08h shows SETTINGS_VALID during the core reset", status));
+    wait_status(32'hF << STATUS_SLICE_BUSY, 32'h0, 200, "slices emptied by the core reset", status);
     apb_expect(REG_ID, ID_VALUE, "ID during the core reset");
     apb_write(REG_TRK_READ, 32'(slot_region[1]), 1'b1);
     apb_write(REG_TRK_CLEAR, 32'(slot_region[1]), 1'b1);
@@ -1225,6 +1381,7 @@ module sde_tb;
     if (block_first_cycle[0] < 0 || block_first_cycle[0] < core_release_cycle + CLEARING_CYCLES - 1)
       fail($sformatf("block 0 taken at cycle %0d after the core reset released at %0d", block_first_cycle[0],
                      core_release_cycle));
+    check_entry_timing(0, block_count);
     wait_records(60000);
     check_tracker();
     check_errors_clear();
@@ -1236,6 +1393,9 @@ module sde_tb;
     int waits;
     int first_register;
     logic [31:0] value;
+    logic [31:0] status;
+    logic generation;
+    logic [38:0] word;
 
     watchdog_cycles = 100000;
     load_case("basic", 1'b0);
@@ -1249,9 +1409,25 @@ module sde_tb;
 
     // APB reset while block 2 is entering and records of block 0 leave
     wait_source(block_start[2] + 512, 20000);
+    apb_read(REG_STATUS, status, 1'b0);
+    generation = status[STATUS_GENERATION];
+    tracker_read(slot_region[0], word);
+    $display("[%0d] tracker word of region %0d before the APB reset: %010h", cycle, slot_region[0], word);
+
+    // the reset cuts a TRK_READ of the next region on its way to the core
     @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = REG_TRK_READ;
+    apb_pwdata = 32'(slot_region[1]);
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    repeat (2) @(negedge pclk);
     presetn = 1'b0;
-    $display("[%0d] APB reset asserted with %0d records taken", cycle, records_taken);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    $display("[%0d] APB reset asserted in a TRK_READ, with %0d records taken", cycle, records_taken);
     repeat (4) @(negedge pclk);
 
     // a write in the first pclk cycle after presetn rises must take effect
@@ -1265,6 +1441,9 @@ module sde_tb;
     if (error !== 1'b0)
       fail($sformatf("write in the first cycle after the APB reset ended with pslverr %b", error));
 
+    // the default bundle is on its way now, which COMMIT_BUSY must not show
+    apb_read(REG_STATUS, status, 1'b0);
+
     // defaults
     apb_expect(REG_ID, ID_VALUE, "ID");
     apb_expect(REG_CTRL, 32'h0, "CTRL");
@@ -1275,6 +1454,18 @@ module sde_tb;
     apb_expect(REG_TRK_DATA_LO, 32'h0, "TRK_DATA_LO");
     apb_expect(REG_TRK_DATA_HI, 32'h0, "TRK_DATA_HI");
     check_errors_clear();
+
+    // the next request gets its own word, not the one of the abandoned request
+    tracker_read(slot_region[3], word);
+    if (word !== '0)
+      fail($sformatf("tracker word of region %0d, which no block has reached yet, reads %010h after the APB reset",
+                     slot_region[3], word));
+    apb_expect(REG_TRK_READ, 32'(slot_region[3]), "TRK_READ after the first read since the APB reset");
+
+    // the default bundle goes out as a new generation
+    wait_status((32'(1) << STATUS_SETTINGS_VALID) | (32'(1) << STATUS_GENERATION),
+                (32'(1) << STATUS_SETTINGS_VALID) | (32'(!generation) << STATUS_GENERATION), 2000,
+                "default bundle after the APB reset", status);
 
     // accesses that end with pslverr
     apb_read(12'h01C, data, 1'b1);
@@ -1317,9 +1508,18 @@ module sde_tb;
     check_tracker();
   endtask
 
+  // The workload's blocks go in an order that fills both sets of every slice with eight regions and then
+  // offers a ninth, which must wait for a credit while the sink stalls. The sixth block sits in slice 1's
+  // second set, and a later block of its region must wait for it to retire.
   task automatic test_backpressure();
-    watchdog_cycles = 120000;
-    load_case("basic", 1'b0);
+    localparam int SEND_ORDER [16] = '{0, 1, 3, 5, 6, 2, 8, 9, 11, 7, 4, 10, 12, 13, 14, 15};
+    logic [31:0] status;
+
+    watchdog_cycles = 200000;
+    load_case("workload", 1'b0);
+    for (int index = 0; index < block_count; index++)
+      block_order[index] = SEND_ORDER[index];
+    reorder_blocks();
     scoreboard_clear();
     scoreboard_arm(0, block_count);
     release_resets();
@@ -1327,21 +1527,26 @@ module sde_tb;
     source_next = 0;
     source_block = 0;
     send_blocks(block_count);
-    wait_source(beat_count, 20000);
-    clk_cycles(2000);
+    wait_source(block_start[8], 20000);
 
     $display("[%0d] m_axis_tready low for 50000 cycles, %0d records taken", cycle, records_taken);
     sink_mode = SINK_STALL;
-    clk_cycles(50000);
-    $display("[%0d] m_axis_tready at 10%% duty, %0d records taken", cycle, records_taken);
+    clk_cycles(20000);
+    apb_read(REG_STATUS, status, 1'b0);
+    if (status[STATUS_SLICE_BUSY +: 4] != 4'hF)
+      fail($sformatf("STATUS %08h while the sink stalls, expected every slice busy", status));
+    clk_cycles(30000);
+    if (source_next != block_start[8])
+      fail($sformatf("block 8 entered at cycle %0d while both sets of every slice held a block", block_first_cycle[8]));
+    $display("[%0d] m_axis_tready at 10%% duty, %0d records taken, block 8 still waiting", cycle, records_taken);
     sink_duty = 10;
     sink_mode = SINK_DUTY;
     clk_cycles(8000);
     $display("[%0d] m_axis_tready at 50%% duty, %0d records taken", cycle, records_taken);
     sink_duty = 50;
+    wait_source(beat_count, 120000);
     wait_records(60000);
     sink_mode = SINK_READY;
-    check_slice_order(4);
     check_tracker();
     check_errors_clear();
   endtask
@@ -1402,6 +1607,7 @@ module sde_tb;
   endtask
 
   task automatic test_tracker();
+    logic [38:0] word;
     int offset;
     int request;
     int slot;
@@ -1453,6 +1659,7 @@ module sde_tb;
         op_word[op] = {high[8], high[5:0], low};
       end
       op_done[op] = done;
+      apb_read(REG_STATUS, data, 1'b0);
       request++;
       offset += 7;
       if (offset > 60)
@@ -1468,11 +1675,22 @@ module sde_tb;
       fail("no tracker request met a record of its region");
     if (peaks_after_clear == 0)
       fail("no valid update followed a clear");
+
+    // a read, a clear and a read of one region back to back, with nothing else in flight
+    slot = 0;
+    apb_write(REG_TRK_READ, 32'(slot_region[slot]), 1'b0);
+    apb_write(REG_TRK_CLEAR, 32'(slot_region[slot]), 1'b0);
+    tracker_read(slot_region[slot], word);
+    if (word !== '0)
+      fail($sformatf("tracker word of region %0d reads %010h after a TRK_CLEAR that followed a TRK_READ at once",
+                     slot_region[slot], word));
+    $display("[%0d] back-to-back TRK_READ, TRK_CLEAR and TRK_READ of region %0d", cycle, slot_region[slot]);
   endtask
 
   task automatic test_malformed();
+    logic [31:0] status;
 
-    watchdog_cycles = 80000;
+    watchdog_cycles = 90000;
     load_case("malformed", 1'b0);
     scoreboard_clear();
     scoreboard_arm(0, block_count);
@@ -1480,9 +1698,19 @@ module sde_tb;
     program_settings(1'b0);
     source_next = 0;
     source_block = 0;
+
+    // each flag as its block passes: short, then long, then region out of range
+    send_blocks(2);
+    wait_source(block_start[2], 20000);
+    clk_cycles(FLAG_SETTLE_CYCLES);
+    apb_expect(REG_ERRORS, 32'(1) << ERROR_SHORT_BLOCK, "ERRORS after the short block");
+    send_blocks(4);
+    wait_source(block_start[4], 60000);
+    clk_cycles(FLAG_SETTLE_CYCLES);
+    apb_expect(REG_ERRORS, (32'(1) << ERROR_SHORT_BLOCK) | (32'(1) << ERROR_LONG_BLOCK), "ERRORS after the long block");
     send_blocks(block_count);
     wait_source(beat_count, 40000);
-    clk_cycles(200);
+    clk_cycles(FLAG_SETTLE_CYCLES);
 
     apb_expect(REG_ERRORS, (32'(1) << ERROR_SHORT_BLOCK) | (32'(1) << ERROR_LONG_BLOCK) | (32'(1) << ERROR_REGION_RANGE),
                "ERRORS after the malformed blocks");
@@ -1493,6 +1721,23 @@ module sde_tb;
 
     wait_records(60000);
     check_tracker();
+
+    // the one-beat block again, then a core reset, which clears the flag
+    @(posedge clk);
+    source_next = block_start[block_count - 1];
+    source_block = block_count - 1;
+    send_blocks(block_count);
+    wait_source(beat_count, 2000);
+    clk_cycles(FLAG_SETTLE_CYCLES);
+    apb_expect(REG_ERRORS, 32'(1) << ERROR_SHORT_BLOCK, "ERRORS after the one-beat block sent again");
+    core_reset_enter();
+    wait_status(32'(1) << STATUS_CORE_RESET, 32'(1) << STATUS_CORE_RESET, 1000, "core reset", status);
+    clk_cycles(FLAG_SETTLE_CYCLES);
+    apb_expect(REG_ERRORS, 32'h0, "ERRORS during the core reset");
+    core_reset_leave();
+    wait_status((32'(1) << STATUS_SETTINGS_VALID) | (32'(1) << STATUS_CLEARING) | (32'(1) << STATUS_CORE_RESET),
+                32'(1) << STATUS_SETTINGS_VALID, 5000, "clearing pass after the core reset", status);
+    apb_expect(REG_ERRORS, 32'h0, "ERRORS after the core reset");
   endtask
 
   task automatic test_flags();
@@ -1558,6 +1803,7 @@ module sde_tb;
       "flags": test_flags();
       default: fail($sformatf("unknown run '%s'", test_name));
     endcase
+    check_status_idle();
     end_run();
   end
 
