@@ -1,7 +1,8 @@
 # Slice constraints (ps, fF)
 
-# Sign-off sets SIGNOFF_MODE to func or shift. Place and route leaves it unset and times one
-# merged mode in which scan_en and test_mode are free, so that shift paths get hold repair too.
+# Sign-off sets SIGNOFF_MODE to func or shift, and so do the slice's timing views (func).
+# Place and route leaves it unset and times one merged mode in which scan_en and test_mode
+# are free, so that shift paths get hold repair too.
 set mode flow
 if {[info exists ::SIGNOFF_MODE]} {
   set mode $::SIGNOFF_MODE

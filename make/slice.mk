@@ -21,13 +21,19 @@ $(SLICE_DIR)/%: export NETLIST := $(SLICE_NETLIST)
 $(SLICE_DIR)/%: export REPORTS_DIR := $(SLICE_DIR)/reports
 $(SLICE_DIR)/%: export LOG_DIR := $(SLICE_DIR)/logs
 
-.PHONY: slice-check slice slice-synth slice-floorplan slice-pdn slice-place slice-views slice-equiv slice-early
+.PHONY: slice-check slice slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-grt slice-route slice-final slice-gds slice-handoff slice-views slice-equiv slice-early
 
 slice: slice-place
 slice-synth: $(SLICE_NETLIST)
 slice-floorplan: $(SLICE_DIR)/1_floorplan.odb
 slice-pdn: $(SLICE_DIR)/2_pdn.odb
 slice-place: $(SLICE_DIR)/3_place.odb
+slice-cts: $(SLICE_DIR)/4_cts.odb
+slice-grt: $(SLICE_DIR)/5_1_grt.odb
+slice-route: $(SLICE_DIR)/5_2_route.odb
+slice-final: $(SLICE_DIR)/6_final.odb
+slice-gds: $(SLICE_DIR)/6_final.gds
+slice-handoff: slice-gds slice-views
 
 # synthesis
 $(SLICE_DIR)/stamps/synth: FORCE
@@ -45,10 +51,12 @@ $(SLICE_NETLIST): $(SLICE_DIR)/stamps/synth
 # layout stages, each from the database of the one before
 $(SLICE_DIR)/%.odb: export RESULTS_DIR := $(SLICE_DIR)
 $(SLICE_DIR)/%.odb: export DONT_USE_CELLS := $(LAYOUT_DONT_USE)
+$(SLICE_DIR)/%.odb: export SLOW_LIB_FILES := $(STD_LIB_FILES) $(foreach macro,$(SLICE_MACROS),$(LIB_DIR)/$(macro).lib)
+$(SLICE_DIR)/%.odb: export FAST_LIB_FILES := $(call corner_libs,FF) $(foreach macro,$(SLICE_MACROS),$(LIB_DIR)/$(macro).lib)
 
 define slice_stage
 $(SLICE_DIR)/stamps/$(1): FORCE
-	$$(call stamp,flow/$(SLICE)/$(2).tcl flow/$(SLICE)/setup.tcl $(SLICE_COMMON) $(SLICE_SDC),$(PNR_VERSION) $(STD_LIB_FILES) $(LAYOUT_DONT_USE))
+	$$(call stamp,flow/$(SLICE)/$(2).tcl flow/$(SLICE)/setup.tcl $(SLICE_COMMON) $(SLICE_SDC) $(4),$(PNR_VERSION) $(STD_LIB_FILES) $(call corner_libs,FF) $(LAYOUT_DONT_USE))
 
 $(SLICE_DIR)/$(1).odb: $(SLICE_DIR)/stamps/$(1) $(3)
 	@mkdir -p $(SLICE_DIR)/reports $(SLICE_DIR)/logs
@@ -60,28 +68,54 @@ endef
 $(eval $(call slice_stage,1_floorplan,floorplan,$(SLICE_NETLIST)))
 $(eval $(call slice_stage,2_pdn,pdn,$(SLICE_DIR)/1_floorplan.odb))
 $(eval $(call slice_stage,3_place,place,$(SLICE_DIR)/2_pdn.odb))
+$(eval $(call slice_stage,4_cts,clock,$(SLICE_DIR)/3_place.odb,$(wildcard tools/$(SLICE)_cts.tcl)))
+$(eval $(call slice_stage,5_1_grt,global_route,$(SLICE_DIR)/4_cts.odb))
+$(eval $(call slice_stage,5_2_route,route,$(SLICE_DIR)/5_1_grt.odb))
+$(eval $(call slice_stage,6_final,finish,$(SLICE_DIR)/5_2_route.odb))
 
-# abstract and timing views for the top, one corner a session
-SLICE_VIEWS := $(SLICE_DIR)/views/$(SLICE).lef $(SLICE_DIR)/views/$(SLICE)_SS.lib $(SLICE_DIR)/views/$(SLICE)_FF.lib
+# GDS: KLayout streams the final DEF and merges the kit cells' layouts. The kit has no
+# layout of its memories, so they stay empty cells, and the technology file is written per
+# run because its LEF paths count from the DEF's folder.
+SLICE_CELL_GDS := $(foreach tag,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+SLICE_EMPTY_CELLS := fake.*
+
+$(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.odb
+	@mkdir -p $(SLICE_DIR)/gds
+	@echo "GDS of $(SLICE), log in $(SLICE_DIR)/logs/6_gds.log"
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(SLICE_DIR)/gds/klayout.lyt --reference-dir $(SLICE_DIR) \
+	  --lef-files $(TECH_LEF) $(SC_LEF) $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+	@start=$$(date +%s); GDS_ALLOW_EMPTY='$(SLICE_EMPTY_CELLS)' klayout -zz -rd design_name=$(SLICE) \
+	  -rd in_def=$(SLICE_DIR)/6_final.def -rd in_files="$(SLICE_CELL_GDS)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(SLICE_DIR)/gds/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(SLICE_DIR)/logs/6_gds.log 2>&1; status=$$?; \
+	  echo "GDS took $$(( $$(date +%s) - start )) s"; grep -E "ERROR|WARNING" $(SLICE_DIR)/logs/6_gds.log | sort | uniq -c; exit $$status
+
+# abstract and timing views for the top, one corner a session, from the last stage
+SLICE_VIEW_STAGE ?= 6_final
+SLICE_VIEW_CORNERS := SS TT FF
+SLICE_VIEWS := $(SLICE_DIR)/views/$(SLICE).lef $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_DIR)/views/$(SLICE)_$(corner).lib)
 slice-views: $(SLICE_VIEWS)
 
 $(SLICE_DIR)/views/%: export RESULTS_DIR := $(SLICE_DIR)
 $(SLICE_DIR)/views/%: export DONT_USE_CELLS := $(LAYOUT_DONT_USE)
+$(SLICE_DIR)/views/%: export VIEW_STAGE := $(SLICE_VIEW_STAGE)
 
 $(SLICE_DIR)/stamps/views: FORCE
-	$(call stamp,flow/$(SLICE)/abstract.tcl flow/$(SLICE)/views.tcl flow/$(SLICE)/setup.tcl $(SLICE_COMMON) $(SLICE_SDC),$(PNR_VERSION) $(LAYOUT_DONT_USE))
+	$(call stamp,flow/$(SLICE)/abstract.tcl flow/$(SLICE)/views.tcl flow/$(SLICE)/setup.tcl $(SLICE_COMMON) $(SLICE_SDC),$(PNR_VERSION) $(LAYOUT_DONT_USE) $(SLICE_VIEW_STAGE))
 
-$(SLICE_DIR)/views/$(SLICE).lef: $(SLICE_DIR)/3_place.odb $(SLICE_DIR)/stamps/views
+$(SLICE_DIR)/views/$(SLICE).lef: $(SLICE_DIR)/$(SLICE_VIEW_STAGE).odb $(SLICE_DIR)/stamps/views
 	@mkdir -p $(dir $@)
-	@echo "abstract of $(SLICE), log in $(SLICE_DIR)/logs/abstract.log"
+	@echo "abstract of $(SLICE) from $(SLICE_VIEW_STAGE), log in $(SLICE_DIR)/logs/abstract.log"
 	@$(call run_pnr,flow/$(SLICE)/abstract.tcl,$(SLICE_DIR)/logs/abstract.log)
 
 $(SLICE_DIR)/views/$(SLICE)_%.lib: export VIEW_CORNER = $*
 $(SLICE_DIR)/views/$(SLICE)_%.lib: export LIB_FILES = $(call corner_libs,$*) $(foreach macro,$(SLICE_MACROS),$(LIB_DIR)/$(macro).lib)
-$(SLICE_DIR)/views/$(SLICE)_%.lib: $(SLICE_DIR)/3_place.odb $(SLICE_DIR)/stamps/views
+$(SLICE_DIR)/views/$(SLICE)_%.lib: $(SLICE_DIR)/$(SLICE_VIEW_STAGE).odb $(SLICE_DIR)/stamps/views
 	@mkdir -p $(dir $@)
-	@echo "timing view of $(SLICE) at $*, log in $(SLICE_DIR)/logs/view_$*.log"
-	@$(call run_pnr,flow/$(SLICE)/views.tcl,$(SLICE_DIR)/logs/view_$*.log)
+	@echo "timing view of $(SLICE) at $* from $(SLICE_VIEW_STAGE), log in $(SLICE_DIR)/logs/view_$*.log"
+	@start=$$(date +%s); $(call run_pnr,flow/$(SLICE)/views.tcl,$(SLICE_DIR)/logs/view_$*.log); status=$$?; \
+	  echo "view at $* took $$(( $$(date +%s) - start )) s"; exit $$status
 
 # checks of the placed slice
 slice-check: $(SLICE_DIR)/3_place.odb
@@ -91,9 +125,11 @@ slice-check: $(SLICE_DIR)/3_place.odb
 slice-early: $(SLICE_DIR)/3_place.odb
 	signoff run signoff/$(SLICE).toml --early $(SLICE_DIR)/3_place.def
 
+# equivalence of the last netlist, the routed one unless another stage is named
+SLICE_EQUIV_STAGE ?= 6_final
 slice-equiv: export RESULTS_DIR := $(SLICE_DIR)/synth
 slice-equiv: export VERILOG_FILES := $(SLICE_RTL_COPY)
 slice-equiv: export LIB_FILES := $(STD_LIB_FILES) $(foreach macro,$(SLICE_MACROS),$(LIB_DIR)/$(macro).lib)
 slice-equiv: SCAN_OUT_PORTS := scan_out
-slice-equiv: $(SLICE_DIR)/3_place.odb
-	$(call run_equiv,$(SLICE),$(SLICE_DIR)/3_place.v,$(SLICE_DIR)/logs/equiv.log)
+slice-equiv: $(SLICE_DIR)/$(SLICE_EQUIV_STAGE).odb
+	$(call run_equiv,$(SLICE),$(SLICE_DIR)/$(SLICE_EQUIV_STAGE).v,$(SLICE_DIR)/logs/equiv.log)

@@ -45,6 +45,14 @@ model = ["models/fakeram7_256x32.v"]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
 
+# The slice's own testbench compares every spectrum bin with the reference model,
+# which the top testbench sees only through velocity records.
+[[extra_bench]]
+top = "sde_slice_tb"
+files = ["tb/sde_slice_tb.sv"]
+plusargs = ["+test=stream", "+test=hold", "+test=malformed", "+test=reset"]
+timescale = "1ns/1ps"
+
 # The top's tracker memory, for the testbench that tests the slice where it stands
 [[macro]]
 name = "fakeram7_2048x39"
@@ -55,3 +63,18 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and the chains stitched after placement"
+
+# The twiddle table lists all 64 exponents, but the first multiplier only selects
+# k1 * m (k1 up to 3, m up to 15) and the second only 4 * k2 * s (k2 and s up to 3),
+# so no input reaches these 33 entries.
+[[coverage.exclude]]
+module = "sde_twiddle_mult"
+text = [
+  "6'd17: twiddle", "6'd19: twiddle", "6'd23: twiddle", "6'd25: twiddle", "6'd29: twiddle", "6'd31: twiddle",
+  "6'd32: twiddle", "6'd34: twiddle", "6'd35: twiddle", "6'd37: twiddle", "6'd38: twiddle", "6'd40: twiddle",
+  "6'd41: twiddle", "6'd43: twiddle", "6'd44: twiddle", "6'd46: twiddle", "6'd47: twiddle", "6'd48: twiddle",
+  "6'd49: twiddle", "6'd50: twiddle", "6'd51: twiddle", "6'd52: twiddle", "6'd53: twiddle", "6'd54: twiddle",
+  "6'd55: twiddle", "6'd56: twiddle", "6'd57: twiddle", "6'd58: twiddle", "6'd59: twiddle", "6'd60: twiddle",
+  "6'd61: twiddle", "6'd62: twiddle", "6'd63: twiddle"
+]
+reason = "exponents that neither twiddle multiplier can form from its slot index"

@@ -28,10 +28,10 @@ set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 
 # Each half holds two rows of four facing pairs. A pair is one bank mirrored beside one
-# upright, with their pin edges facing across one channel, and pairs stand back to back.
+# upright, with their pin edges facing across one channel, and pairs stand back to back,
+# across the centre line too.
 set pair_width [expr {2 * $bank_width + $bank_channel}]
 set core_width [snap [expr {8 * $pair_width}] $site_width]
-set half_width [expr {$core_width / 2}]
 
 # cell area after the scan swap, and the layout's growth by taps, tree and repair
 proc area {master} { expr {[microns [$master getWidth]] * [microns [$master getHeight]]} }
@@ -67,7 +67,11 @@ source $platform/openRoad/make_tracks.tcl
 # pins fall on tracks.
 set track 0.048
 set upper_row_y [expr {floor(($core_height - $bank_height) / $track) * $track}]
-set lower_row_y [expr {$upper_row_y - $bank_height}]
+
+# The rows stand a small gap apart, because a bank's lowest pin lies 0.048 um above its edge
+# and its wire would come too near the supply bar and obstruction at the top of the bank
+# below.
+set lower_row_y [expr {$upper_row_y - $bank_height - $bank_row_gap}]
 
 # Banks: angles 0 and 1 belong to pipe 0 in the west half, angles 2 and 3 to pipe 1 in the
 # east half. Within a half, set 0 takes the upper row and set 1 the lower one, and a pair
@@ -89,7 +93,7 @@ foreach entry $banks {
   set pixel [expr {$bank_index / 4}]
   set angle [expr {$bank_index % 4}]
   set half [expr {$angle / 2}]
-  set pair_x [expr {$half * $half_width + $pixel * $pair_width}]
+  set pair_x [expr {($half * 4 + $pixel) * $pair_width}]
   set y [expr {$set_index == 0 ? $upper_row_y : $lower_row_y}]
   if {$angle % 2 == 0} {
     set x $pair_x

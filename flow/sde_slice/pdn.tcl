@@ -20,6 +20,16 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
+# A register file draws 1.2 mW through its M4 bars, and with only the core's one M5
+# strap over it the drop at its centre was 1.7%. Each gets M5 straps of its own at
+# a fifth of the core pitch, joined to the core's M6 straps above. The grid has no
+# halo, because a halo cuts the core straps beside the macro and leaves the rows
+# there fed from one side.
+define_pdn_grid -name register_files -voltage_domains CORE -macro -cells $regfile_master -halo {0 0 0 0}
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.54
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
+
 # memories: their M4 supply bars join the M5 straps that cross them
 define_pdn_grid -name memories -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {2 2 2 2} -default
 add_pdn_connect -grid memories -layers {M4 M5}

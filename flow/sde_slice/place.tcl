@@ -20,6 +20,7 @@ save_stage 3_2_stitch
 # slew, load and fanout repair
 estimate_parasitics -placement
 repair_design
+buffer_bare_inputs $port_buffer {scan_en test_mode}
 save_stage 3_3_repair
 
 # legal placement
@@ -32,5 +33,5 @@ save_stage 3_place
 write_verilog $results/3_place.v
 
 # Estimate the congestion of the placed slice by a global route that is not saved.
-set_global_routing_layer_adjustment $signal_layers 0.25
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -congestion_report_file $reports/3_place_congestion.rpt -allow_congestion

@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] .. common stage.tcl]
 set bank_master fakeram7_256x32
 set regfile_master fakeregfile_64x64
 set bank_channel 3.0
+set bank_row_gap 0.096
 set target_utilization 0.63
 set layout_growth 1.12
 set macro_halo 2.0
@@ -16,6 +17,7 @@ set pin_edge bottom
 set pin_span {0.75 1.0}
 set pin_hor_layer M4
 set pin_ver_layers {M3 M5}
+set port_buffer BUFx2_ASAP7_75t_R
 
 proc place_slice_pins {} {
   set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] xMax]]
@@ -27,6 +29,7 @@ proc place_slice_pins {} {
 # routing
 set signal_layers M2-M6
 set clock_layers M4-M6
+set route_adjustment 0.25
 set supply_top_layer M6
 
 # taps
@@ -42,3 +45,12 @@ set scan_buffer BUFx2_ASAP7_75t_R
 
 # placement
 set place_density 0.75
+
+# clock tree
+set clock_buffers BUFx12_ASAP7_75t_L
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set cts_setup_margin 10
+set cts_hold_margin 20
+
+# finish
+set fill_cells [concat {*}[lmap flavour {R L SL} { list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }]]
