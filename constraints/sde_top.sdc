@@ -109,11 +109,16 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports presetn] $apb_period
 set_false_path -hold -from [get_ports presetn]
 
-# The settings bundle and the tracker request cross by a four-phase handshake
-# whose data is held while the request is synchronised. Bound each crossing to
-# one core period, so that the data settles well before the synchronised
-# request lets the other side take it, and drop hold.
+# The settings bundle and the tracker request cross into the core by a
+# four-phase handshake whose data is held while the request is synchronised on
+# clk. Bound this crossing to one core period, so that the data settles before
+# the synchronised request lets the core take it, and drop hold.
 set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] $core_period
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] $core_period
+
+# The tracker snapshot and the status cross back under the same handshake, and
+# the data stays unchanged until the acknowledge has passed two pclk edges in
+# the APB synchroniser. Bound this crossing to one APB period, which is still
+# shorter than those two edges, and drop hold.
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] $apb_period
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

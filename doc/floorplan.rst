@@ -43,11 +43,23 @@ macro area, over the width gives the core height, rounded up to whole rows of
    * - Core height
      - (7,857 / 0.63 + 11,704) / 157.788 = 153.2, so 153.36 um (568 rows)
    * - Placed utilization
-     - 57.8% (7,218 um2 over 12,494 um2)
+     - 57.8% (7,219 um2 over 12,494 um2)
+   * - Routed utilization
+     - 61.9% (7,734 um2 over 12,494 um2)
 
 The plan's estimate of 7,500 um2 of cells gave 158 x 150 um. The height moves
 with the netlist until the RTL is frozen, when the outline is fixed from the
 first routed slice.
+
+The routed slice is 1.1 points under the target. Taps, the clock tree, hold
+buffers and repair added 10% to the scan netlist (7,016 um2 to 7,734 um2),
+not the 12% that the script allows. With a growth of 1.10 the script would
+give a core of 157.788 x 152.01 um (563 rows), which holds the same cells at
+63.0% (7,734 um2 over 12,282 um2). The outline stays at 153.36 um for now,
+because the top is laid out around it. Change ``layout_growth`` in
+``flow/sde_slice/setup.tcl`` when the outline is fixed, and rebuild the top.
+Note that the hold margin moves the growth: with 15 ps of hold margin in place
+of 20 ps the routed cells took 7,558 um2 (60.5%).
 
 Bank rows
 ---------
@@ -55,17 +67,23 @@ Bank rows
 Pipe 0 and its sixteen banks take the west half, pipe 1 and its sixteen the
 east half, because pipe 0 reads angles 0 and 1 and pipe 1 angles 2 and 3. In
 each half, set 0 takes the upper row, flush with the north edge, and set 1 the
-row directly below it. Within a row the pairs hold pixels 0 to 3 from the west,
-and a pair holds the two angles of its pixel, the even angle mirrored on the
-west side of the channel.
+row below it. Within a row the pairs hold pixels 0 to 3 from the west, and a
+pair holds the two angles of its pixel, the even angle mirrored on the west
+side of the channel. The pairs abut, across the centre line too, so the bank
+rows span 157.76 um from the west edge and leave 0.028 um free at the east
+edge.
 
 The script finds each bank by its master and reads the set and bank index from
 its instance name (``u_set[S].u_bank[K]``, with bank K = pixel x 4 + angle).
 It stops with an error if it does not find exactly 32 banks so named. A bank's
 origin is kept on the 0.048 um M4 pitch, so its pins fall on M4 tracks. The
 upper row therefore starts at the highest multiple of 0.048 um that leaves
-42.0 um above it, and with the current height the lower row spans 69.36 um to
-111.36 um.
+42.0 um above it. The lower row stands 0.096 um (two M4 tracks) below it, and
+with the current height it spans 69.264 um to 111.264 um. Without that gap,
+the lowest pin of each upper bank (``rd_out[0]``, 0.048 um above its edge) had
+its wire too near the supply bar and the obstruction at the top of the bank
+below, and the router left 40 violations there (run record
+``slice_route_bank_rows``).
 
 Every memory is placed R0, MY, MX or R180 and never turned a quarter turn,
 because M4 is horizontal only and a turned macro's pins would be unreachable.
@@ -73,7 +91,7 @@ because M4 is horizontal only and a turned macro's pins would be unreachable.
 Logic band and accumulators
 ---------------------------
 
-The band below the banks (69.36 um tall at present) holds the loader, the
+The band below the banks (69.264 um tall at present) holds the loader, the
 crossbar, both pipes and the spectrum links. The placer is free inside it,
 so the pipes run from the banks toward the south edge by themselves.
 
@@ -105,6 +123,10 @@ line in the slice's own frame. The top places the slices NW at R0, NE at MY,
 SW at MX and SE at R180, so this one pin set meets the centre of the spine in
 all four placements. The pins are placed once in the floorplan and again
 after a first global placement, in the same span, to shorten their nets.
+After the placement's electrical repair, every input but ``clk``,
+``scan_en`` and ``test_mode`` that drives anything other than a buffer gets a
+``BUFx2`` behind its pin, because sign-off wants a buffer between each
+switching port and the logic.
 
 Power grid
 ----------
@@ -128,12 +150,25 @@ Power grid
      - horizontal straps, VDD and VSS 0.096 um apart, block pins
      - 0.288
      - 5.4
+   * - M5 over each register file
+     - vertical straps, VDD and VSS 0.072 um apart
+     - 0.12
+     - 1.08
 
 The straps cross the whole slice, over the banks as well, and each macro's M4
 supply bars are joined to the M5 straps that cross it. The M6 straps are the
 slice's supply pins, on which the top's grid lands from above. Nothing in the
 slice uses a layer above M6, and signal routing is held to M2 to M6. The
 slice's share of the static IR drop is 1.0%.
+
+Each register file draws 1.2 mW, and with only the core's straps one M5
+strap crossed it, so the drop at its centre was 1.7%. Each now has a grid of
+its own, with M5 straps at a fifth of the core pitch over the macro, joined to
+its M4 bars and to the M6 straps above. That grid has no halo, because a halo
+cuts the core's M5 straps beside the macro and leaves the rows there fed from
+one side. Sign-off then reads a drop of 0.84% on VDD and 0.73% on VSS, with
+the workload's activity at TT and the M6 pins as ideal sources (run record
+``slice_ir_register_files``).
 
 Scan
 ----
@@ -149,6 +184,173 @@ chains of ``sde_pkg::SLICE_SCAN_CHAINS``, from ``scan_in[i]`` to
 ``scan_out[i]``. The flops are cut by x into four slabs of equal count, and
 each chain climbs the west half of its slab and comes down the east half in
 stripes of 5 um, so both of its ends lie near the south edge.
+
+Clock tree
+----------
+
+The clock stage (``make slice-cts``) builds one tree from the ``clk`` pin out
+of ``BUFx12_ASAP7_75t_L`` buffers alone (331 of them, four to six levels),
+with the skew bounded to 30 ps. Its wires are estimated with the resistance of
+M5 (19 ohm/um), where the trunks run, because the platform's average clock
+wire (51 ohm/um) makes the tree slower and deeper than it routes.
+
+.. list-table:: Late clock arrival on the routed slice, derates included (ps)
+   :header-rows: 1
+
+   * - Sinks
+     - Count
+     - SS
+     - TT
+     - FF
+   * - Scan flops
+     - 9,721
+     - 246 to 266
+     - 181 to 197
+     - 144 to 159
+   * - Reset synchroniser flops
+     - 2
+     - 248
+     - 184
+     - 148
+   * - Clock gates (pipe 0, pipe 1, loader write path)
+     - 3
+     - 97 to 182
+     - 72 to 136
+     - 58 to 110
+   * - Memory clock pins (32 banks, two pins on each register file)
+     - 36
+     - 221 to 256
+     - 174 to 194
+     - 148 to 160
+
+The gated branches are balanced against the free ones, so each clock gate is
+clocked early by the delay of the branch behind it, and its enable path has
+that much less time. The memories stay on the tree. Each bank has a leaf net
+of its own, driven from the top of the logic band, because a bank's clock
+pin lies at its top, 43 um (lower row) or 85 um (upper row) above the nearest
+row. These wires make the bank clocks slow to rise (up to 111 ps at SS,
+against the memories' limit of 227 ps), and their delay hardly changes with
+the corner. The banks therefore arrive up to 31 ps before the registers' mean
+at SS and up to 10 ps after it at FF. An early bank at SS gives its read path
+more time and costs only the setup of its inputs, which keep at least 94 ps
+of slack. A late bank at FF eats into the hold of its inputs, which hold
+repair covers. Hanging the memories on the nearest register leaf after the
+tree was tried instead, and made them 90 to 215 ps late, with slews of up to
+478 ps.
+
+Plan the top around these figures, which sign-off measured on the routed
+slice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Insertion delay from ``clk`` to the registers, mean (ps)
+     - 233
+     - 173
+     - 139
+
+The skew at the registers is 18 ps, the port registers lie within 9 ps of the
+mean (the limit is 5% of the period, 35.7 ps) and the largest clock slew at a
+register is 28 ps at TT (limit 60 ps). The timing views carry the insertion
+delay as the clock tree path of the ``clk`` pin.
+
+``scan_en`` reaches the 9,721 scan enables through a buffer tree that the
+placement's electrical repair builds, with at most 64 pins on a net.
+
+After the tree the constraints are read again with ``clock_tree_built`` set,
+so that the port budgets count from the registers' mean arrival. Setup is
+then repaired at SS with 10 ps in hand, and hold at FF with 20 ps in hand.
+Hold repair covers the memory inputs, whose 50 ps of hold is in the memories'
+Liberty. It adds about 5,200 hold buffers, most of them on scan hops, where a
+flop's output drives the next flop's scan input directly, and on memory
+inputs. With 15 ps in hand it added 2,600 and the router's extraction read
+7.7 ps of hold at FF after routing, against 10.1 ps now. Sign-off read
+8.3 ps then and 7.8 ps now, on a bank's ``ce_in``, so the larger margin
+pads the paths near the limit and leaves room for flat timing at the top,
+which reads hold inside a block a few picoseconds worse.
+
+Routing
+-------
+
+Signals route on M2 to M6 and clock trunks on M4 to M6. M1 holds the cell
+pins and rails only, and nothing uses a layer above M6. Global routing
+(``make slice-grt``) cuts the capacity of every layer by 25%. It ends with no
+overflow, and 19 gcell edges over the reduced capacity, all with real tracks
+free. Detailed routing (``make slice-route``) ends with no violation.
+
+.. list-table:: Timing of the current layout (ps)
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS at SS
+     - Hold WNS at FF
+   * - Clock tree, estimated wires
+     - 18.8
+     - 19.8
+   * - Global route, estimated from the routes
+     - 3.8
+     - 7.3
+   * - Detailed route, extracted
+     - 18.5
+     - 10.1
+   * - Sign-off, extracted
+     - 23.9
+     - 7.8
+
+The estimate from the global routes is the most pessimistic of the four on
+setup, so a small setup margin there is no cause for repair.
+
+Finishing
+---------
+
+The finish stage (``make slice-final``) fills every empty site with
+``FILLER`` and ``FILLERxp5`` cells of all three threshold flavours, because a
+filler must match the implant of its neighbours. It then runs the router's
+checker again, and writes the final database and DEF, the routed netlist
+without fillers, the extracted SPEF and the SDC as the router read it. The
+database and DEF are written before extraction, which would drop the
+router's patches.
+
+``make slice-gds`` streams the final DEF with KLayout and merges the kit's
+cell layouts. The kit has no layout of either memory (``fakeram7_256x32`` or
+``fakeregfile_64x64``), so both stay empty cells in the GDS, and sign-off's
+DRC and LVS take them as black boxes with their LEF pins. The merge may leave
+exactly these cells empty (``fake.*``) and fails on any other cell without a
+layout.
+
+Timing views and abstract
+-------------------------
+
+``make slice-views`` writes the hand-off views from the final database, and
+``make slice-handoff`` builds them together with the GDS. Give ``NUM_CORES=8``
+to run the slice's stages on eight threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - Abstract
+     - ``build/sde_slice/views/sde_slice.lef``
+   * - Timing at SS, TT and FF
+     - ``build/sde_slice/views/sde_slice_SS.lib``, ``_TT.lib``, ``_FF.lib``
+   * - Netlist, parasitics, constraints
+     - ``build/sde_slice/6_final.v``, ``6_final.spef``, ``6_final.sdc``
+
+Each timing view is written in a session of its own with one corner's
+libraries loaded, because with several loaded every view gets the slow
+clock-to-output. The views are written in functional mode (``scan_en`` and
+``test_mode`` held at 0) and without the input driving cells, which would be
+counted into every arc. ``rst_n`` is then timed only into the clear of the
+reset synchroniser, which its view shows as a check against ``clk`` with no
+requirement beyond recovery. Set ``SLICE_VIEW_STAGE`` to write views from an
+earlier stage, for instance ``3_place`` for a top that starts before the
+slice is routed. A placed slice gets a provisional tree in that session,
+which is not saved.
 
 Checking the floorplan
 ----------------------
@@ -207,15 +409,14 @@ box.
      - 157.788 x 153.36 um
      - the slice abstract
    * - Strip
-     - 5.40 um (20 rows)
-     - a station's 528 scan flops (1.35 um each), its 528 bus drivers and
-       the port buffers fill about half of 18 rows of 119.5 um
+     - 8.10 um (30 rows)
+     - see below
    * - Spine
      - 40.23 um (149 rows)
      - 40 um, rounded up to whole rows
    * - Channel between slices
-     - 10.0 um
-     - at most 12 um
+     - 10.026 um
+     - 10.0 um, widened to put the mirrored slices' pins on track
    * - Gap to the tracker column
      - 2.0 um
      - one macro halo
@@ -226,29 +427,41 @@ box.
      - 412.614 um
      - 2 x 157.788 + 10.0 + 2.0 + 84.99 = 412.566, rounded up to sites
    * - Die height
-     - 357.75 um
-     - 2 x 5.40 + 2 x 153.36 + 40.23
+     - 363.15 um
+     - 2 x 8.10 + 2 x 153.36 + 40.23
 
-The plan's 413 x 348 um rested on a slice 150 um tall and strips of 4 um. The
-strips are 5.4 um, because at 4 um the halo of the slices left 13 rows and the
-north station region was overfull once the bus drivers joined it.
+A strip must hold, under the 67.5 um of the bus, each bit's station flop
+(1.35 um), its bus driver (0.32 um), its port buffer (0.27 um) and the delay
+cells that hold at the frame-bus inputs needs, about 1.1 um of them for each
+bit of station 1. That is 528 x 3.1 = 1,640 um of rows, or 24 rows of 67.5 um,
+and 28 rows remain once the slices' halo has taken two. At 5.4 um (20 rows)
+hold repair found no room for its cells beside station 1, and the route
+crowded there.
 
 Slices and spine
 ~~~~~~~~~~~~~~~~
 
 The NW slice stands at R0 and the NE slice at MY north of the spine, the SW
 slice at MX and the SE slice at R180 south of it. The spine runs from y =
-158.76 um to 198.99 um. Every slice pin lies in the east quarter of the
+161.46 um to 201.69 um. Every slice pin lies in the east quarter of the
 slice's own south edge, so all four pin sets face the spine between x = 118 um
 and 208 um, on either side of the channel. The channel carries no rows and a
 placement blockage, so no cell is placed between the slices.
+
+The floorplan lets the placement command move each macro by less than a track
+pitch, so that its pins fall on the top's tracks. Mirrored in x, the slice's
+pins can only all meet the tracks if they lie on one vertical layer: tracks of
+M3 lie at 0.009 um and of M5 at 0.012 um plus whole pitches, and a mirrored
+slice puts one layer or the other between tracks. The placement stops with an
+error (``MPL-0005``) when a slice has pins on both.
 
 Tracker column
 ~~~~~~~~~~~~~~
 
 The three trackers stand upright and are centred on the spine, from y =
-95.58 um to 262.18 um. The script finds them by their master and places them
-in the order of their instance names:
+98.304 um to 264.904 um, which puts their M4 pins on M4 tracks. The script
+finds them by their master and places them in the order of their instance
+names:
 
 .. list-table::
    :header-rows: 1
@@ -258,15 +471,15 @@ in the order of their instance names:
      - Orientation
      - Pins face
    * - ``u_ram0``
-     - 327.576
+     - 327.602
      - MY
      - the pin channel to the east
    * - ``u_ram1``
-     - 359.906
+     - 359.932
      - R0
      - the pin channel to the west
    * - ``u_ram2``
-     - 380.236
+     - 380.262
      - MY
      - the east channel at the die edge
 
@@ -283,40 +496,51 @@ every other M7 track, and bit i of ``fbus_out`` leaves exactly below it on the
 south edge. The bus spans x = 4.048 um to 71.504 um over the NW and SW slices,
 which use nothing above M6.
 
+Before global placement the flop of bit i of each station, and the inverter
+that it drives onto the bus, are put right under the pins of bit i
+(``flow/sde_top/bus_place.tcl``). The bits take the 16 rows of a band in the
+middle of the station's region in turn, so that neighbours in a row lie
+2.05 um apart, and the cells stay fixed until global placement is done.
+Every stretch of the bus then runs down its own M7 track. Left to the placer,
+the stations crowded into the west 40 um and the route could not cross the
+slices there.
+
 Each station has a region, and its flops, the cell that drives each flop onto
-the bus and the port buffers on its side are kept in it:
+the bus and the port buffers on its side are kept in it during placement:
 
 .. list-table::
    :header-rows: 1
 
    * - Station
      - Region (um)
-     - Rows
+     - Band of rows from y (um)
    * - ``u_fbus_st1``
-     - x 0 to 119.5, y 352.35 to 357.75 (north strip)
-     - 20
+     - x 0 to 119.5, y 355.05 to 363.15 (north strip)
+     - 357.21
    * - ``u_fbus_st2``
-     - x 0 to 119.5, y 158.76 to 198.99 (spine)
-     - 149
+     - x 0 to 119.5, y 161.46 to 201.69 (spine)
+     - 179.28
    * - ``u_fbus_st3``
-     - x 0 to 119.5, y 0 to 5.40 (south strip)
-     - 20
+     - x 0 to 119.5, y 0 to 8.10 (south strip)
+     - 1.62
 
 A region is the bus width plus 48 um on each side, cut at the die edge. The
 two inner segments run from a strip to the middle of the spine, about 176 um
 each, and the outer two stay inside the strips. No cell can stand over a
 slice, so the wire of an inner segment cannot be buffered. The flow drives it
 from an x4 inverter or buffer beside the launching flop and leaves the net
-untouched by repair.
+untouched by repair. The clock tree stage lifts the regions, because the tree
+and the repairs place their buffers outside every region, and holds the
+stations' cells where they stand instead. In the routed top every stretch
+into station 2 crosses the NW slice on M7 alone.
 
 Keep-outs
 ~~~~~~~~~
 
 Every macro has a halo of 2.0 um in x and 0.54 um (two rows) in y, in which no
-row is made. The y halo is small because the strips are only 20 rows tall and
-the slices have no pins on their strip edges. The channels between the slices
-and the gap between the east slices and the column have no rows at all and
-carry a placement blockage.
+row is made. The slices have no pins on their strip edges, so two rows are
+enough there. The channels between the slices and the gap between the east
+slices and the column have no rows at all and carry a placement blockage.
 
 Top pins
 ~~~~~~~~
@@ -332,15 +556,15 @@ Top pins
        ``scan_in``, ``scan_en``, ``test_mode``
      - west
      - the spine
-     - M4, M6
+     - M4
    * - ``scan_out``
      - west
      - the south strip
-     - M4, M6
+     - M4
    * - ``m_axis_*``
      - east
      - the spine
-     - M4, M6
+     - M4
    * - ``fbus_in``
      - north
      - x 4.048 to 71.504 um
@@ -351,7 +575,8 @@ Top pins
      - M7
 
 No pin lies beside a slice, because the slices block M1 to M6 along their
-whole outline.
+whole outline. The side pins use M4 alone, because pins on M6 at the die edge
+met the M6 supply straps there.
 
 Top power grid
 ~~~~~~~~~~~~~~
@@ -372,30 +597,55 @@ Top power grid
      - 0.12
      - 10.8
    * - M6
-     - horizontal straps over the cell areas and the trackers
+     - horizontal straps over the cell areas and the trackers, from
+       y = 0.54 um, so that each strip holds one of each net
      - 0.288
      - 10.8
    * - M7
      - vertical straps east of the frame bus, over the slices too
      - 0.544
      - 10.8
+   * - M7
+     - vertical straps on every second track that the bus leaves free
+       between its bits, VDD and VSS in turn, over the slices too
+     - 0.032
+     - 0.512
    * - M8
-     - horizontal straps over the whole die
-     - 1.6
-     - 21.6
+     - horizontal straps over the whole die, from y = 0.675 um
+     - 2.0
+     - 10.8
    * - M9
      - vertical straps over the whole die, the supply pins
-     - 1.6
-     - 21.6
+     - 2.0
+     - 10.8
 
 The M7 straps land on the slices' M6 straps and carry their supply up to M8.
-They start 5.4 um east of the last bus track, in the cell areas and over the
-NW and SW slices alike, so no supply wire or via lands on a bus track. Over the
-NE and SE slices they start at the slice edge. The trackers' M4 supply bars
-are joined to the M5 straps that cross them. The vias above M6 are spaced
-with a cut pitch of 0.078 um (M6 to M7 and M7 to M8) and 0.114 um (M8 to M9),
-because the default arrays break the cut spacing rules. The top's share of the
-static IR drop is 1.5%. It has not been analysed yet.
+The wide ones start 5.4 um east of the last bus track, in the cell areas and
+over the NW and SW slices alike. Over the NE and SE slices they start at the
+slice edge. Under the bus the narrow straps run on tracks between the bits
+and leave every bus track free, and half of the free tracks stay open for the
+nets that cross the slices there. Without them the cells under the bus drew
+their supply along some 70 um of M6, and the drop reached 44%. The M8 straps
+keep clear of the slices' north and south edges, where their vias would meet
+the ends of the narrow straps. The trackers' M4 supply bars are joined to the
+M5 straps that cross them. The vias above M6 are spaced with a cut pitch of
+0.078 um (M6 to M7 and M7 to M8) and 0.114 um (M8 to M9), because the default
+arrays break the cut spacing rules.
+
+Note that ``make top-check`` still holds the older rule that no supply shape
+on M7 lies anywhere within the bus's span, and so fails on the narrow straps.
+The rule the plan asks for is that the supply leaves the bus tracks free.
+
+The SoC feeds the top through flip-chip bumps on the M9 straps. The bumps are
+16 um wide at a pitch of 27.0 um both ways, the first column on the first VDD
+strap, and the columns alternate VDD and VSS, because a step of 27.0 um moves
+from a strap of one net to one of the other. That gives 104 bumps on VDD and
+91 on VSS. Sign-off feeds each bump's strap at points spread under its pad,
+which ``make top-bumps`` writes from the power grid's DEF and
+``signoff/sde_top.toml`` holds as ``power.sources``. The top's share of the
+static IR drop is 1.5%, and the slice's own share is 1.0%. Each slice draws
+218.7 mW at TT, as its own sign-off measured on the workload, and the top
+itself about 37 mW, so the top's grid carries about 912 mW over 0.15 mm2.
 
 Top scan
 ~~~~~~~~
@@ -421,6 +671,78 @@ The APB flops come first on chain 7, between two lockup latches
 no chain passes between the clocks without one. Chain 7 takes that many fewer
 core flops.
 
+Top clock tree
+~~~~~~~~~~~~~~
+
+The clock stage (``make top-cts``) builds the trees of ``clk`` and ``pclk``
+from the west clock pins out of ``BUFx12_ASAP7_75t_L`` buffers, the cell of the
+slice's own tree, with the wires estimated on M5. The tree builder balances
+each slice by the insertion delay that the slice's timing view gives for its
+``clk`` pin, so the slice pins are clocked that much before the top's
+registers. The three trackers are taken off the clock while the tree is built
+and then each hangs on the leaf that clocks the nearest flop of the tracker's
+gated branch, because the tree builder would give them a macro tree of their
+own and clock them well before their flops. ``scan_en`` reaches every scan
+enable through the buffer tree of the placement's electrical repair.
+
+The leaves of station 1 hang one level higher on the tree, so that its flops
+are clocked about 16 ps (SS) and 10 ps (FF) before the mean. Their data comes
+from the frame-bus inputs at the registers' mean arrival, and every
+picosecond of hold there costs three at SS against the input's setup budget.
+
+.. list-table:: Clock of the routed top at SS, as sign-off measures it
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Insertion delay of the slice view (clock pin to registers)
+     - 239 ps
+   * - Mean arrival at the top's registers
+     - 408 ps
+   * - Slice registers against the top's mean (by pin and view)
+     - -8 to +20 ps
+   * - Skew between registers
+     - 58 ps
+   * - Port registers against their mean
+     - 23 ps (limit 35.7 ps)
+   * - Largest clock slew at a register, TT
+     - 53 ps (limit 60 ps)
+
+After the tree the constraints are read again with ``clock_tree_built`` set,
+so that the port budgets count from the registers' mean arrival. Setup is
+then repaired at SS and hold at both corners with 5 ps in hand, with the delay
+cells ``HB1xp67`` to ``HB4xp67`` freed for hold repair alone.
+
+Top routing
+~~~~~~~~~~~
+
+Signals route on M2 to M7 and clock nets on M4 to M7, with 25% of every
+layer's capacity held back in global routing. M8 and M9 carry supply only.
+Global routing (``make top-grt``) repairs setup and hold on its own
+parasitics and routes again what legalizing moved. Detailed routing
+(``make top-route``) ends with a repair on extracted parasitics that routes its
+changes. The final stage (``make top-final``) fills every row with decap and
+filler cells of all three flavours, runs the router's checker again, and
+writes the final database, DEF, netlist and SPEF. ``make top-gds`` streams
+the final DEF with the kit's cell layouts and then adds the slice's GDS
+(``scripts/merge_block_gds.py``). The trackers have no layout in the kit and
+stay empty cells.
+
+Flat timing
+~~~~~~~~~~~
+
+``make flat-timing`` times the top and its four slices as one design: the
+final netlists of both levels, the top's SPEF and the slice's SPEF read once
+for each placement, at SS and FF, in ``func`` and in ``shift``. It prints,
+for each mode, corner and check, the failing ends inside a slice, across a
+slice boundary and in the top alone, and the worst path through each slice's
+pins, and writes those paths to ``build/sde_top/flat/``. It fails when a path
+inside a slice or across a slice boundary fails. The top's own paths are
+listed but do not fail it, because the port budgets count here from the mean
+arrival of all registers, the slices' included, while the top's sign-off
+counts from the top's registers alone. ``make flat-timing-check`` runs it with
+300 ps more setup uncertainty on ``clk``, which must fail.
+
 Checking the top floorplan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -435,7 +757,8 @@ fails when any of these does not hold:
 * every pin is on its edge, none beside a slice, and ``fbus_out[i]`` lies
   exactly below ``fbus_in[i]``,
 * signal pins and wires stay at or below M7, supply at or below M9, and no
-  supply shape on M7 crosses the frame bus,
+  supply shape on M7 lies within the frame bus's span (see the power grid
+  above),
 * each station's flops lie in its strip or in the spine,
 * no plain flop is left outside the reset synchronisers and the lockup
   latches,
@@ -443,4 +766,5 @@ fails when any of these does not hold:
   ``scan_out`` and hold every scan flop once.
 
 ``python3 tests/floorplan_check_top/run_tests.py`` feeds the check a tiny top
-DEF and edits of it that break each rule, and shows that each edit fails.
+DEF and edits of it that break each rule, and shows that each edit fails. On
+the final DEF of the routed top every check but the one of the layers passes.

@@ -5,14 +5,14 @@ CI_CORES ?= 4
 
 .PHONY: ci ci-function ci-slice-function ci-top-function ci-flow ci-checks ci-gate top-equiv
 
-# equivalence of the top's placed netlist with its RTL, the slices compared at their pins
+# equivalence of the top's routed netlist with its RTL, the slices compared at their pins
 top-equiv: export RESULTS_DIR := $(TOP_DIR)/synth
 top-equiv: export VERILOG_FILES := $(TOP_RTL_COPY)
 top-equiv: export LIB_FILES := $(STD_LIB_FILES) $(foreach macro,$(TOP_MACROS),$(LIB_DIR)/$(macro).lib) $(TOP_SLICE_LIB)
 top-equiv: SYNTH_BLACKBOXES := sde_slice
 top-equiv: SCAN_OUT_PORTS := scan_out
-top-equiv: $(TOP_DIR)/3_place.odb
-	$(call run_equiv,$(TOP),$(TOP_DIR)/3_place.v,$(TOP_DIR)/logs/equiv.log)
+top-equiv: $(TOP_DIR)/6_final.odb
+	$(call run_equiv,$(TOP),$(TOP_DIR)/6_final.v,$(TOP_DIR)/logs/equiv.log)
 
 # function checks of each level: sources, testbench and mutants
 ci-slice-function:
@@ -30,18 +30,18 @@ ci-checks:
 	! python3 scripts/ci_gate.py --level sde_slice --timing tests/cases/ci_gate/violated.rpt --pending tests/cases/ci_gate/pending
 	$(MAKE) model-test
 
-# layout of each level as far as the flow goes, then its checks
-ci-slice-layout: $(SLICE_DIR)/3_place.odb
+# layout of each level through detailed routing, then its checks
+ci-slice-layout: $(SLICE_DIR)/6_final.odb
 	$(MAKE) slice-check
-	python3 scripts/slvt_share.py $(SLICE_DIR)/3_place.def
-	python3 scripts/ci_gate.py --level sde_slice --paths max --timing $(SLICE_DIR)/reports/3_place_timing.rpt
+	python3 scripts/slvt_share.py $(SLICE_DIR)/6_final.def
+	python3 scripts/ci_gate.py --level sde_slice --timing $(SLICE_DIR)/reports/6_final_timing.rpt --drc $(SLICE_DIR)/reports/6_final_drc.rpt
 	$(MAKE) slice-equiv
 	$(MAKE) slice-early
 
-ci-top-layout: $(TOP_DIR)/3_place.odb
+ci-top-layout: $(TOP_DIR)/6_final.odb
 	$(MAKE) top-check
-	python3 scripts/slvt_share.py $(TOP_DIR)/3_place.def
-	python3 scripts/ci_gate.py --level sde_top --paths max --timing $(TOP_DIR)/reports/3_place_func.rpt
+	python3 scripts/slvt_share.py $(TOP_DIR)/6_final.def
+	python3 scripts/ci_gate.py --level sde_top --timing $(TOP_DIR)/reports/6_final_timing.rpt --drc $(TOP_DIR)/reports/6_final_drc.rpt
 	$(MAKE) top-equiv
 	$(MAKE) top-early
 

@@ -8,3 +8,19 @@ top_place_bus_stations,sde_top,detailed placement,-601.0,-93856.5,30.2,,,,
 top_place_scan_order,sde_top,detailed placement,-12865.1,-194122.4,8.1,,,,
 top_place_design_repair,sde_top,detailed placement,-459.5,-65054.1,8.1,,,,26077
 top_place_setup_repair,sde_top,detailed placement,-72.3,-292.8,19.6,,,5328,26077
+top_cts_first_tree,sde_top,clock tree,-110.0,-11735.2,-18.3,,,,
+top_cts_stations_held,sde_top,clock tree,1.8,0.0,10.1,,,,
+top_grt_bus_crowding,sde_top,global route,,,,29831,,,
+top_grt_bus_by_bit,sde_top,global route,-117.3,,-51.2,26,,,
+top_grt_tall_strips,sde_top,global route,2.5,0.0,10.8,2,,,
+top_route_pin_access,sde_top,detailed route,,,,,,,
+top_route_trial_pins,sde_top,detailed route,,,,,1252,,
+top_route_edge_pins,sde_top,detailed route,,,,,12,,
+top_route_input_hold,sde_top,detailed route,-48.1,-569.2,10.5,,885,,
+top_route_trial_abstract,sde_top,final,26.6,0.0,10.0,0,0,6005,38099
+slice_views_functional,sde_slice,timing views,6.1,0.0,-3.1,9,,7218,43260
+slice_route_bank_rows,sde_slice,detailed route,,,,0,40,,
+slice_signoff_port_buffers,sde_slice,sign-off (timing),23.0,0.0,8.3,0,0,7533,
+slice_ir_register_files,sde_slice,sign-off (ir),23.9,0.0,7.8,0,0,7734,50674
+slice_signoff_whole,sde_slice,sign-off,23.9,0.0,7.8,0,0,7734,50674
+top_ir_bus_straps,sde_top,final,-0.0,0.0,9.8,0,0,5928,36678

@@ -57,11 +57,16 @@ set east_x [expr {$slice_width + $slice_channel}]
 set east_end [expr {$east_x + $slice_width}]
 
 # Mirror the slices in pairs, so that every link pin meets the centre of the
-# spine.
-place_macro -macro_name u_slice_nw -location "$west_x $north_y" -orientation R0 -exact
-place_macro -macro_name u_slice_ne -location "$east_x $north_y" -orientation MY -exact
-place_macro -macro_name u_slice_sw -location "$west_x $south_y" -orientation MX -exact
-place_macro -macro_name u_slice_se -location "$east_x $south_y" -orientation R180 -exact
+# spine. The placement command moves each slice by less than a track pitch so
+# that its pins fall on the top's tracks, because the mirrored copies' pins
+# lay between tracks and had no access for the router.
+place_macro -macro_name u_slice_nw -location "$west_x $north_y" -orientation R0
+place_macro -macro_name u_slice_ne -location "$east_x $north_y" -orientation MY
+place_macro -macro_name u_slice_sw -location "$west_x $south_y" -orientation MX
+place_macro -macro_name u_slice_se -location "$east_x $south_y" -orientation R180
+set east_box [[$block findInst u_slice_ne] getBBox]
+set east_x [microns [$east_box xMin]]
+set east_end [microns [$east_box xMax]]
 
 # find the trackers
 set trackers {}
@@ -84,9 +89,12 @@ set tracker_x [list $column_x \
   [expr {$column_x + $tracker_width + $tracker_channel}] \
   [expr {$column_x + 2 * $tracker_width + $tracker_channel}]]
 foreach name $trackers x $tracker_x orient {MY R0 MY} {
-  place_macro -macro_name $name -location "$x $tracker_y" -orientation $orient -exact
-  puts "floorplan: $name at $x $tracker_y, $orient"
+  place_macro -macro_name $name -location "$x $tracker_y" -orientation $orient
+  set box [[$block findInst $name] getBBox]
+  puts "floorplan: $name at [microns [$box xMin]] [microns [$box yMin]], $orient"
 }
+set tracker_y [microns [$box yMin]]
+set tracker_top [microns [$box yMax]]
 foreach inst [$block getInsts] {
   if {[$inst isBlock]} {
     $inst setPlacementStatus FIRM

@@ -13,8 +13,8 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Start the M7 straps east of the frame bus, so that no supply shape or via
-# lands on its tracks.
+# Start the wide M7 straps east of the frame bus, so that no supply shape or
+# via lands on its tracks.
 set bus_east 0.0
 foreach bterm [$block getBTerms] {
   if {[string match fbus_* [$bterm getName]]} {
@@ -24,14 +24,32 @@ foreach bterm [$block getBTerms] {
 set m7_offset [expr {$bus_east + $m7_pitch / 2}]
 puts "grid: frame bus ends at x $bus_east um, M7 straps start at $m7_offset um"
 
+# Under the bus, thread narrow M7 straps along the tracks that the bus leaves
+# free between its bits, VDD and VSS in turn on every bus_strap_step-th of
+# them. Without them the cells under the bus, in the strips and at the west
+# end of the spine, drew their supply along 70 um of M6 and dropped up to 44%
+# of the supply. With a strap on every free track, the nets that cross the
+# slices to the strips found no track left there.
+set first_bit [[$block findBTerm "fbus_in\[0\]"] getBBox]
+set first_bit_x [microns [expr {([$first_bit xMin] + [$first_bit xMax]) / 2}]]
+set track_pitch [microns [[[ord::get_db_tech] findLayer $bus_layer] getPitch]]
+set bit_pitch [expr {$bus_pitch_tracks * $track_pitch}]
+set bus_bits [llength [get_ports fbus_in*]]
+set bus_strap_offset [expr {$first_bit_x + $track_pitch - $bus_strap_width / 2}]
+set bus_strap_pitch [expr {$bus_strap_step * $bit_pitch}]
+set bus_strap_pairs [expr {$bus_bits / (2 * $bus_strap_step)}]
+puts [format "grid: %d pairs of %.3f um straps on %s between the bus bits from x %.3f um" $bus_strap_pairs $bus_strap_width $bus_layer $bus_strap_offset]
+
 # core grid up to the M9 pins
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_top_layer
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing [expr {$lower_pitch / 2 - $m5_width}] -pitch $lower_pitch -offset [expr {$lower_pitch / 4}]
-add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing [expr {$lower_pitch / 2 - $m6_width}] -pitch $lower_pitch -offset [expr {$lower_pitch / 4}]
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing [expr {$lower_pitch / 2 - $m6_width}] -pitch $lower_pitch -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] -pitch $m7_pitch -offset $m7_offset
-add_pdn_stripe -grid core -layer M8 -width $upper_width -spacing [expr {$upper_pitch / 2 - $upper_width}] -pitch $upper_pitch -offset [expr {$upper_pitch / 4}]
+add_pdn_stripe -grid core -layer $bus_layer -width $bus_strap_width -spacing [expr {$bus_strap_pitch - $bus_strap_width}] -pitch [expr {2 * $bus_strap_pitch}] \
+  -offset $bus_strap_offset -number_of_straps $bus_strap_pairs
+add_pdn_stripe -grid core -layer M8 -width $upper_width -spacing [expr {$upper_pitch / 2 - $upper_width}] -pitch $upper_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $upper_width -spacing [expr {$upper_pitch / 2 - $upper_width}] -pitch $upper_pitch -offset [expr {$upper_pitch / 4}]
 
 # Space the cuts above M6, because the default via arrays break the cut
@@ -58,6 +76,8 @@ foreach inst [$block getInsts] {
 }
 define_pdn_grid -name slices_under_bus -macro -instances $under_bus -voltage_domains CORE -grid_over_boundary
 add_pdn_stripe -grid slices_under_bus -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] -pitch $m7_pitch -offset [expr {$m7_offset - $slice_x}]
+add_pdn_stripe -grid slices_under_bus -layer $bus_layer -width $bus_strap_width -spacing [expr {$bus_strap_pitch - $bus_strap_width}] -pitch [expr {2 * $bus_strap_pitch}] \
+  -offset [expr {$bus_strap_offset - $slice_x}] -number_of_straps $bus_strap_pairs
 define_pdn_grid -name slices -macro -instances $clear -voltage_domains CORE -grid_over_boundary
 add_pdn_stripe -grid slices -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] -pitch $m7_pitch -offset [expr {$m7_pitch / 4}]
 foreach grid {slices_under_bus slices} {

@@ -11,8 +11,14 @@ source [file join [file dirname [info script]] .. common scan_swap.tcl]
 fill_station_groups
 global_connect
 
+# stations under their bits
+source [file join [file dirname [info script]] bus_place.tcl]
+
 # first placement, then chains by location
 global_placement -timing_driven -density $place_density -skip_io
+foreach inst $bus_cells {
+  $inst setPlacementStatus PLACED
+}
 source [file join [file dirname [info script]] scan_stitch.tcl]
 global_connect
 save_stage 3_1_global
@@ -57,6 +63,7 @@ report_placed_timing 3_2_repair
 save_stage 3_2_repair
 
 # legal placement
+adopt_station_buffers
 detailed_placement
 check_placement -verbose
 report_placed_timing 3_place

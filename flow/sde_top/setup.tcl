@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] .. common stage.tcl]
 # outline
 set tracker_master fakeram7_2048x39
 set slice_master sde_slice
-set strip_height 5.4
+set strip_height 8.1
 set spine_height 40.0
 set slice_channel 10.0
 set column_gap 2.0
@@ -19,15 +19,18 @@ set bus_layer M7
 set bus_margin 4.0
 set bus_pitch_tracks 2
 set station_margin 48.0
+set bus_band_rows 16
 
 # pins
-set pin_hor_layers {M4 M6}
+set pin_hor_layers {M4}
 set pin_ver_layers {M5 M7}
 
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
 set supply_top_layer M9
+set routing_adjustment 0.25
+set fill_cells [concat {*}[lmap flavour {R L SL} { list DECAPx10_ASAP7_75t_$flavour DECAPx4_ASAP7_75t_$flavour DECAPx1_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }]]
 
 # taps
 set tap_master TAPCELL_ASAP7_75t_R
@@ -38,10 +41,14 @@ set rail_width 0.018
 set m5_width 0.12
 set m6_width 0.288
 set m7_width 0.544
-set upper_width 1.6
+set upper_width 2.0
 set lower_pitch 10.8
 set m7_pitch 10.8
-set upper_pitch 21.6
+set upper_pitch 10.8
+set m6_offset 0.54
+set m8_offset 0.675
+set bus_strap_width 0.032
+set bus_strap_step 2
 
 # scan
 set scan_chains $::env(SCAN_CHAINS)
@@ -50,7 +57,33 @@ set lockup_master DLLx1_ASAP7_75t_R
 
 # placement
 set place_density 0.55
-set bus_drive 4
+set bus_drive 6
+
+# clock tree
+set clock_wire_layer M5
+set clock_buffers {BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set hold_margin 5
+set global_route_hold_margin 0
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Repair hold with the delay cells freed for this repair alone. The strips lie
+# far out on the tree, and the frame-bus inputs there need about 50 ps of hold
+# at FF, which these cells give with a quarter of the buffers.
+proc repair_hold {margin} {
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $::hold_cells
+}
+
+# Read the constraints behind the built tree. The port budgets count from the
+# mean arrival at the registers, so they are set again once the tree stands.
+proc read_tree_constraints {} {
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+  set_wire_rc -clock -layer $::clock_wire_layer
+}
 
 # Put each frame-bus station's cells into the group of its region, with the
 # buffers and inverters between them and the bus pins or the next station, so
@@ -94,4 +127,66 @@ proc fill_station_groups {} {
     }
     puts "stations: $station holds [llength [$group getInsts]] cells"
   }
+}
+
+# Give every buffer and inverter whose loads all lie in one station's group to
+# that group too, if it only clocks them, enables their scan or drives other
+# repeaters, or if its own driver lies in the group as well. With move, a
+# buffer that stands outside the station's region moves to the middle of its
+# loads. Legalizing then keeps these buffers beside the station's flops,
+# because other cells keep out of the station regions and a buffer left
+# outside would stand at the region's edge.
+proc adopt_station_buffers {{move 1}} {
+  set block [ord::get_db_block]
+  set adopted 1
+  set total 0
+  while {$adopted > 0} {
+    set adopted 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || ![bus_repeater $inst] || [$inst isFixed]} continue
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+      set group ""
+      set data 0
+      set xs {}
+      set ys {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        set load_group [$load getGroup]
+        if {$load_group eq "NULL" || ($group ne "" && $load_group ne $group)} {
+          set group ""
+          break
+        }
+        set pin [[$iterm getMTerm] getName]
+        if {$pin ni {CLK SE} && !([bus_repeater $load] && $pin eq "A")} {
+          set data 1
+        }
+        set group $load_group
+        lassign [$load getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      if {$group eq ""} continue
+      if {$data} {
+        set input [[$inst findITerm A] getNet]
+        set driver_group ""
+        foreach iterm [$input getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver_group [[$iterm getInst] getGroup]
+          }
+        }
+        if {$driver_group ne $group} continue
+      }
+      $group addInst $inst
+      set box [lindex [[$group getRegion] getBoundaries] 0]
+      lassign [$inst getLocation] x y
+      if {$move && ($x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax])} {
+        $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      }
+      incr adopted
+    }
+    incr total $adopted
+  }
+  puts "stations: $total buffers joined the groups of their loads"
 }

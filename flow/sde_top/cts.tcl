@@ -1,0 +1,176 @@
+# Top clock tree
+
+source [file join [file dirname [info script]] setup.tcl]
+
+load_corners 3_place
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+set block [ord::get_db_block]
+
+# Lift the station fences for good. The tree builder and the repairs place
+# their buffers outside every fence, and leaf buffers at a strip's edge left
+# the station flops with clock slews near 300 ps, while hold buffers found no
+# room beside the frame-bus inputs.
+set stations {}
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  foreach inst [$group getInsts] {
+    lappend stations $inst
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
+
+# Take the trackers off their clock net while the tree is built, because the
+# tree builder would give them a macro tree of their own and clock them well
+# before the flops that read and write them.
+set trackers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tracker_master} continue
+  set pin [$inst findITerm clk]
+  dict set trackers [$inst getName] [$pin getNet]
+  $pin disconnect
+}
+puts "tree: [dict size $trackers] trackers off the clock"
+
+# tree options of the level's own tool, where it has them
+set tree_options {}
+set hook [file join tools $::env(DESIGN_NAME)_cts.tcl]
+if {[file exists $hook]} {
+  source $hook
+}
+
+# Build the trees of clk and pclk. The tree builder balances the slices by the
+# insertion delay of their views, so it clocks their pins that much earlier.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable {*}$tree_options
+
+# Hang each tracker on the leaf of its own gated branch that clocks the flop
+# nearest to its clock pin, so that it is clocked with the flops around it.
+proc leaf_nets {net} {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[bus_repeater $inst]} {
+      lappend leaves {*}[leaf_nets [[$inst findITerm Y] getNet]]
+    } elseif {[[$inst getMaster] isSequential]} {
+      lappend leaves [list $net $inst]
+    }
+  }
+  return $leaves
+}
+
+dict for {name net} $trackers {
+  set inst [$block findInst $name]
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  foreach leaf [leaf_nets $net] {
+    lassign $leaf leaf_net flop
+    lassign [$flop getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $leaf_net]
+    }
+  }
+  if {$best eq ""} {
+    error "tree: no leaf found under [$net getName] for $name"
+  }
+  $pin connect [lindex $best 1]
+  puts [format "tree: %s on %s, %.1f um from its nearest flop" $name [[lindex $best 1] getName] [ord::dbu_to_microns [lindex $best 0]]]
+}
+
+# Clock the first station's flops one level of the tree early. Their data
+# comes from the frame-bus inputs at the registers' mean clock arrival, and with
+# no shared clock path to credit, each input needed some 60 ps of hold delay at
+# FF, which the slow corner then pays three times over against its setup budget.
+set station_leaves {}
+foreach inst [$block getInsts] {
+  if {[string match u_fbus_st1.* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    set leaf_net [[$inst findITerm CLK] getNet]
+    foreach iterm [$leaf_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set station_leaves [[$iterm getInst] getName] [$iterm getInst]
+      }
+    }
+  }
+}
+dict for {name leaf} $station_leaves {
+  set input [$leaf findITerm A]
+  foreach iterm [[$input getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [bus_repeater [$iterm getInst]]} {
+      $input connect [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+}
+puts "tree: [dict size $station_leaves] leaves of station 1 moved one level up"
+
+# Keep the stations' flops, bus drivers and port buffers where they stand from
+# here on, because the three cycles of the frame bus rest on their strips and
+# timing repair would move a station's flops out of its strip.
+foreach inst $stations {
+  $inst setPlacementStatus FIRM
+}
+puts "tree: [llength $stations] station cells held in place"
+
+# time the tree
+read_tree_constraints
+estimate_parasitics -placement
+
+# Take the insertion delay of the slice from its slow view, at the slew that
+# its clock pin will see.
+proc slice_insertion_delay {slew} {
+  foreach file $::env(SLOW_LIB_FILES) {
+    if {[string match *$::slice_master* [file tail $file]]} {
+      set view [open $file]
+      set text [read $view]
+      close $view
+    }
+  }
+  set clock_pin [string range $text [string first {pin("clk")} $text] end]
+  set arc [string range $clock_pin [string first "max_clock_tree_path" $clock_pin] end]
+  regexp {cell_rise\((\w+)\)\s*\x7b\s*values\("([^"]+)"\)} $arc -> template values
+  regexp [string map [list @ $template] {lu_table_template\(@\)\s*\x7b[^\x7d]*index_1\("([^"]+)"\)}] $text -> slews
+  set slews [split $slews ,]
+  set values [split $values ,]
+  for {set i 1} {$i < [llength $slews] - 1 && [lindex $slews $i] < $slew} {incr i} {}
+  set low [lindex $slews [expr {$i - 1}]]
+  set high [lindex $slews $i]
+  set fraction [expr {min(1.0, max(0.0, double($slew - $low) / ($high - $low)))}]
+  return [expr {[lindex $values [expr {$i - 1}]] + $fraction * ([lindex $values $i] - [lindex $values [expr {$i - 1}]])}]
+}
+
+# Compare the slices' registers, by their pins and the insertion delay of the
+# slow view, with the mean arrival at the top's core registers.
+set arrivals {}
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+  lappend arrivals [get_property $pin arrival_max_rise]
+}
+set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts [format "tree: %d core registers, mean arrival %.1f ps at the slow corner" [llength $arrivals] $register_mean]
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $slice_master" *] -filter "name == clk"] {
+  set arrival [get_property $pin arrival_max_rise]
+  set insertion [slice_insertion_delay [get_property $pin slew_max_rise]]
+  puts [format "tree: %s at %.1f ps, its registers %.1f ps later, at %+.1f ps from the mean" [get_full_name $pin] $arrival $insertion [expr {$arrival + $insertion - $register_mean}]]
+}
+report_clock_arrivals 4_1_tree
+report_stage_timing 4_1_tree
+save_stage 4_1_tree
+
+# Repair setup at the slow corner and hold at both, and keep a margin of hold
+# for the wires that routing adds.
+repair_timing -setup
+repair_hold $hold_margin
+report_design_area
+
+# legal placement
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_arrivals 4_cts
+report_clock_skew -digits 1
+report_stage_timing 4_cts
+
+save_stage 4_cts

@@ -1,0 +1,28 @@
+# Top global route
+
+source [file join [file dirname [info script]] setup.tcl]
+
+load_corners 4_cts
+read_tree_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# global route
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+global_route -congestion_report_file $reports/5_1_congestion.rpt -congestion_iterations 100
+estimate_parasitics -global_routing
+report_stage_timing 5_1_global
+
+# Repair on the global routes, and route again what legalizing moved. Hold
+# gets no margin here, because the routed layout is repaired once more.
+repair_design
+repair_timing -setup
+repair_hold $global_route_hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+estimate_parasitics -global_routing
+report_clock_arrivals 5_1_repair
+report_stage_timing 5_1_repair
+report_design_area
+save_stage 5_1_global
