@@ -102,12 +102,13 @@ $(SLICE_DIR)/views/%: export DONT_USE_CELLS := $(LAYOUT_DONT_USE)
 $(SLICE_DIR)/views/%: export VIEW_STAGE := $(SLICE_VIEW_STAGE)
 
 $(SLICE_DIR)/stamps/views: FORCE
-	$(call stamp,flow/$(SLICE)/abstract.tcl flow/$(SLICE)/views.tcl flow/$(SLICE)/setup.tcl $(SLICE_COMMON) $(SLICE_SDC),$(PNR_VERSION) $(LAYOUT_DONT_USE) $(SLICE_VIEW_STAGE))
+	$(call stamp,flow/$(SLICE)/abstract.tcl flow/$(SLICE)/views.tcl flow/$(SLICE)/setup.tcl scripts/open_pin_edge.py $(SLICE_COMMON) $(SLICE_SDC),$(PNR_VERSION) $(LAYOUT_DONT_USE) $(SLICE_VIEW_STAGE))
 
 $(SLICE_DIR)/views/$(SLICE).lef: $(SLICE_DIR)/$(SLICE_VIEW_STAGE).odb $(SLICE_DIR)/stamps/views
 	@mkdir -p $(dir $@)
 	@echo "abstract of $(SLICE) from $(SLICE_VIEW_STAGE), log in $(SLICE_DIR)/logs/abstract.log"
 	@$(call run_pnr,flow/$(SLICE)/abstract.tcl,$(SLICE_DIR)/logs/abstract.log)
+	python3 scripts/open_pin_edge.py $@
 
 $(SLICE_DIR)/views/$(SLICE)_%.lib: export VIEW_CORNER = $*
 $(SLICE_DIR)/views/$(SLICE)_%.lib: export LIB_FILES = $(call corner_libs,$*) $(foreach macro,$(SLICE_MACROS),$(LIB_DIR)/$(macro).lib)

@@ -49,7 +49,7 @@ $(TOP_DIR)/stamps/synth: FORCE
 	$(call stamp,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(wildcard tools/$(TOP)_synth.tcl) $(TOP_SLICE_LIB),$(SYNTH_VERSION) $(STD_LIB_FILES) $(DONT_USE_CELLS))
 
 $(TOP_NETLIST): export RESULTS_DIR := $(TOP_DIR)/synth
-$(TOP_NETLIST): $(TOP_DIR)/stamps/synth $(TOP_SLICE_LIB)
+$(TOP_NETLIST): $(TOP_DIR)/stamps/synth $(TOP_SLICE_LIB) $(TOP_SLICE_LEF)
 	@mkdir -p $(dir $@) $(TOP_DIR)/reports $(TOP_DIR)/logs
 	@rm -rf $(TOP_DIR)/synth/rtl && mkdir -p $(TOP_DIR)/synth/rtl && cp $(TOP_RTL) $(TOP_DIR)/synth/rtl/
 	@echo "synthesis of $(TOP), log in $(TOP_DIR)/logs/synth.log"
@@ -75,7 +75,7 @@ endef
 $(eval $(call top_stage,1_floorplan,floorplan,$(TOP_NETLIST) $(TOP_SLICE_LEF)))
 $(eval $(call top_stage,2_pdn,pdn,$(TOP_DIR)/1_floorplan.odb))
 $(eval $(call top_stage,3_place,place,$(TOP_DIR)/2_pdn.odb,flow/$(TOP)/scan_stitch.tcl flow/$(TOP)/bus_place.tcl $(wildcard tools/$(TOP)_place.tcl)))
-$(eval $(call top_stage,4_cts,cts,$(TOP_DIR)/3_place.odb,$(TOP_SLICE_FAST_LIB) $(wildcard tools/$(TOP)_cts.tcl)))
+$(eval $(call top_stage,4_cts,cts,$(TOP_DIR)/3_place.odb $(TOP_SLICE_FAST_LIB),$(TOP_SLICE_FAST_LIB) $(wildcard tools/$(TOP)_cts.tcl)))
 $(eval $(call top_stage,5_1_global,global_route,$(TOP_DIR)/4_cts.odb,$(TOP_SLICE_FAST_LIB)))
 $(eval $(call top_stage,5_route,route,$(TOP_DIR)/5_1_global.odb,$(TOP_SLICE_FAST_LIB) $(wildcard tools/$(TOP)_route.tcl)))
 $(eval $(call top_stage,6_final,final,$(TOP_DIR)/5_route.odb,$(TOP_SLICE_FAST_LIB)))

@@ -8,7 +8,7 @@ CI_CORES ?= 4
 # equivalence of the top's routed netlist with its RTL, the slices compared at their pins
 top-equiv: export RESULTS_DIR := $(TOP_DIR)/synth
 top-equiv: export VERILOG_FILES := $(TOP_RTL_COPY)
-top-equiv: export LIB_FILES := $(STD_LIB_FILES) $(foreach macro,$(TOP_MACROS),$(LIB_DIR)/$(macro).lib) $(TOP_SLICE_LIB)
+top-equiv: export LIB_FILES = $(STD_LIB_FILES) $(foreach macro,$(TOP_MACROS),$(LIB_DIR)/$(macro).lib) $(realpath $(TOP_SLICE_LIB))
 top-equiv: SYNTH_BLACKBOXES := sde_slice
 top-equiv: SCAN_OUT_PORTS := scan_out
 top-equiv: $(TOP_DIR)/6_final.odb

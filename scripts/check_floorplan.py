@@ -303,6 +303,7 @@ TOP = {
     "top_signal_layer": "M7",
     "top_supply_layer": "M9",
     "bus_layer": "M7",
+    "bus_width": 0.032,
     "scan_chains": "TOP_SCAN_CHAINS",
 }
 
@@ -435,12 +436,15 @@ def check_top(checks, design, masters, settings, package, def_path):
     problems += [f"pin {name} on {pin['layer']}" for name, pin in signal_pins.items() if layer_number(pin["layer"] or "") > top_signal]
     problems += [f"signal wires on {layer}" for layer in sorted(design["wire_layers"]) if layer_number(layer) > top_signal]
     problems += [f"supply on {layer}" for layer in sorted(design["special_layers"]) if layer_number(layer) > top_supply]
+    # Judge each bit's own wire, so that supply straps between the bits pass. Their spacing is the router's check.
     bus_x = sorted(pin["place"][0] for name, pin in signal_pins.items() if name.startswith("fbus_") and pin["place"])
     bus_box = (bus_x[0] - 0.1, die[1], bus_x[-1] + 0.1, die[3]) if bus_x else None
-    supply_on_bus = [box for box in special_shapes(def_path, TOP["bus_layer"]) if bus_box and overlaps(box, bus_box)]
-    problems += [f"supply shape on {TOP['bus_layer']} at x {box[0]:.2f} over the frame bus" for box in supply_on_bus]
+    bus_tracks = [(x - TOP["bus_width"] / 2, die[1], x + TOP["bus_width"] / 2, die[3]) for x in sorted(set(bus_x))]
+    supply_on_bus = [box for box in special_shapes(def_path, TOP["bus_layer"])
+                     if any(overlaps(box, track) for track in bus_tracks)]
+    problems += [f"supply shape on {TOP['bus_layer']} at x {box[0]:.2f} on a frame-bus track" for box in supply_on_bus]
     checks.report("layers", problems, f"signals up to {TOP['top_signal_layer']}, supply up to {TOP['top_supply_layer']}, "
-                  f"no supply on {TOP['bus_layer']} from x {bus_box[0]:.2f} to {bus_box[2]:.2f} um" if bus_box else "no frame bus")
+                  f"no supply on the {len(bus_tracks)} frame-bus tracks of {TOP['bus_layer']} from x {bus_box[0]:.2f} to {bus_box[2]:.2f} um" if bus_box else "no frame bus")
 
     # frame-bus stations: north strip, spine, south strip
     problems = []

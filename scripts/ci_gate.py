@@ -8,7 +8,7 @@ from pathlib import Path
 
 SLACK_LINE = re.compile(r"^\s*(-?\d+(?:\.\d+)?)\s+slack\s+\((MET|VIOLATED)\)")
 PATH_TYPE = re.compile(r"^Path Type:\s*(max|min)")
-VIOLATION_COUNT = re.compile(r"(?:Total number of violations|violations)\s*[:=]\s*(\d+)", re.IGNORECASE)
+VIOLATION_COUNT = re.compile(r"violations\s*[:=]\s*(\d+)|(\d+)\s+violations", re.IGNORECASE)
 
 
 def read_pending(path):
@@ -42,7 +42,7 @@ def worst_slack(report, path_types):
 
 
 def router_violations(report):
-    counts = [int(value) for value in VIOLATION_COUNT.findall(report.read_text())]
+    counts = [int(first or second) for first, second in VIOLATION_COUNT.findall(report.read_text())]
     if not counts:
         raise ValueError(f"{report}: no violation count found")
     return counts[-1]

@@ -16,7 +16,9 @@ set accumulator_lift 10.8
 set pin_edge bottom
 set pin_span {0.75 1.0}
 set pin_hor_layer M4
-set pin_ver_layers {M3 M5}
+# Keep every edge pin on M3. Mirrored in x, M3 and M5 tracks land on the top's
+# grids at offsets 6 nm apart, so no slice position serves pins on both layers.
+set pin_ver_layers {M3}
 set port_buffer BUFx2_ASAP7_75t_R
 
 proc place_slice_pins {} {

@@ -15,6 +15,9 @@ drt::check_drc -output_file $reports/6_final_drc.rpt
 set drc_file [open $reports/6_final_drc.rpt]
 set markers [regexp -all {violation type:} [read $drc_file]]
 close $drc_file
+set drc_file [open $reports/6_final_drc.rpt a]
+puts $drc_file "violations: $markers"
+close $drc_file
 puts "route 6_final: $markers violations by the router's checker"
 
 # Write the layout and its netlist before extraction, which drops the
