@@ -38,7 +38,7 @@ define run_equiv
 	echo "equiv: netlist $(2) without $(SCAN_OUT_PORTS)"; \
 	python3 tools/strip_ports.py $(2) $(1) $(SCAN_OUT_PORTS) > $$work/in/net.v || exit 1; \
 	cp -r $(RESULTS_DIR)/stages $$work/in/stages; \
-	sed -e "s|@LIBS@|$(call yaml_list,$(LIB_FILES))|" -e "s|@TOP@|$(1)|g" tools/equiv_job.yaml > $$work/job.yaml; \
+	sed -e "s|@LIBS@|$(call yaml_list,$(LIB_FILES))|" -e "s|@TOP@|$(1)|g" $(or $(EQUIV_JOB),tools/equiv_job.yaml) > $$work/job.yaml; \
 	echo "equiv: proving, log in $(3)"; start=$$(date +%s); \
 	( cd $$work && $(EQUIV) --config job.yaml > equiv.log 2>&1 ); status=$$?; \
 	cp $$work/equiv.log $(3); \
