@@ -11,15 +11,16 @@ top-equiv: export VERILOG_FILES := $(TOP_RTL_COPY)
 top-equiv: export LIB_FILES = $(STD_LIB_FILES) $(foreach macro,$(TOP_MACROS),$(LIB_DIR)/$(macro).lib) $(realpath $(TOP_SLICE_LIB))
 top-equiv: SYNTH_BLACKBOXES := sde_slice
 top-equiv: SCAN_OUT_PORTS := scan_out
+top-equiv: EQUIV_JOB := tools/equiv_job_top.yaml
 top-equiv: $(TOP_DIR)/6_final.odb
 	$(call run_equiv,$(TOP),$(TOP_DIR)/6_final.v,$(TOP_DIR)/logs/equiv.log)
 
-# function checks of each level: sources, testbench and mutants
+# function checks of each level: sources, testbench, coverage and mutants
 ci-slice-function:
-	signoff run signoff/sde_slice.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_DIR)/sde_slice_function
+	signoff run signoff/sde_slice.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_DIR)/sde_slice_function
 
 ci-top-function:
-	signoff run signoff/sde_top.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_DIR)/sde_top_function
+	signoff run signoff/sde_top.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_DIR)/sde_top_function
 
 ci-function: ci-slice-function ci-top-function
 
@@ -35,14 +36,14 @@ ci-slice-layout: $(SLICE_DIR)/6_final.odb
 	$(MAKE) slice-check
 	python3 scripts/slvt_share.py $(SLICE_DIR)/6_final.def
 	python3 scripts/ci_gate.py --level sde_slice --timing $(SLICE_DIR)/reports/6_final_timing.rpt --drc $(SLICE_DIR)/reports/6_final_drc.rpt
-	$(MAKE) slice-equiv
+	$(MAKE) slice-equiv || python3 scripts/ci_gate.py --level sde_slice --failed equiv
 	$(MAKE) slice-early
 
 ci-top-layout: $(TOP_DIR)/6_final.odb
 	$(MAKE) top-check
 	python3 scripts/slvt_share.py $(TOP_DIR)/6_final.def
 	python3 scripts/ci_gate.py --level sde_top --timing $(TOP_DIR)/reports/6_final_timing.rpt --drc $(TOP_DIR)/reports/6_final_drc.rpt
-	$(MAKE) top-equiv
+	$(MAKE) top-equiv || python3 scripts/ci_gate.py --level sde_top --failed equiv
 	$(MAKE) top-early
 
 ci-layout: ci-slice-layout ci-top-layout

@@ -55,6 +55,7 @@ def main():
     parser.add_argument("--paths", default="max,min",
                         help="path types judged: max,min after the clock tree, max alone on ideal clocks")
     parser.add_argument("--drc", type=Path, help="router violation report of the last stage")
+    parser.add_argument("--failed", help="a check of this level that has just failed, such as equiv")
     parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
     args = parser.parse_args()
 
@@ -103,7 +104,16 @@ def main():
                     print(f"FAIL {args.level}: {count} router violations, and {key} is not in {args.pending}")
                     failures += 1
 
-    if not args.timing and not args.drc:
+    # a failed check passes the gate only while the pending list names it
+    if args.failed:
+        key = f"{args.level}_{args.failed}"
+        if key in pending:
+            print(f"OPEN {args.level}: {args.failed} failed, listed as {key}")
+        else:
+            print(f"FAIL {args.level}: {args.failed} failed, and {key} is not in {args.pending}")
+            failures += 1
+
+    if not args.timing and not args.drc and not args.failed:
         print(f"FAIL {args.level}: nothing to judge")
         failures += 1
 
