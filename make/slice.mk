@@ -23,7 +23,7 @@ $(SLICE_DIR)/%: export LOG_DIR := $(SLICE_DIR)/logs
 
 .PHONY: slice-check slice slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-grt slice-route slice-final slice-gds slice-handoff slice-views slice-equiv slice-early
 
-slice: slice-place
+slice: slice-final
 slice-synth: $(SLICE_NETLIST)
 slice-floorplan: $(SLICE_DIR)/1_floorplan.odb
 slice-pdn: $(SLICE_DIR)/2_pdn.odb

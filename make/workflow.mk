@@ -3,7 +3,7 @@
 CI_DIR := $(BUILD)/ci
 CI_CORES ?= 4
 
-.PHONY: ci ci-function ci-slice-function ci-top-function ci-flow ci-checks ci-gate top-equiv
+.PHONY: ci ci-function ci-slice-function ci-top-function ci-checks ci-layout ci-slice-layout ci-top-layout top-equiv
 
 # equivalence of the top's routed netlist with its RTL, the slices compared at their pins
 top-equiv: export RESULTS_DIR := $(TOP_DIR)/synth
@@ -50,3 +50,17 @@ ci-layout: ci-slice-layout ci-top-layout
 
 ci: ci-checks ci-function ci-layout latency
 	@echo "ci: all steps passed"
+
+# Sign-off of both levels from a clean build, then the own scripts. This runs
+# outside CI because each whole run takes about half an hour.
+.PHONY: signoff
+signoff:
+	$(MAKE) slice-handoff
+	$(MAKE) top-gds
+	@failed=""; \
+	  signoff run signoff/sde_slice.toml -j 8 || failed="$$failed sde_slice"; \
+	  signoff run signoff/sde_top.toml -j 8 || failed="$$failed sde_top"; \
+	  $(MAKE) flat-timing || failed="$$failed flat-timing"; \
+	  $(MAKE) slice-check top-check latency || failed="$$failed own-checks"; \
+	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	  echo "signoff: every level and script passed"
