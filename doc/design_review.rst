@@ -29,14 +29,14 @@ First review
        set; the dispatcher counts them, zero in reset.
      - ``workload`` (tvalid high from reset, every record exactly once) and
        the loader's assertion that no beat arrives without a free set.
-       To run.
+       Passes.
    * - R2
      - With ``m_axis_tready`` low for 3,000 cycles about 24 records fall due
        against 16 places, and gather entries are overwritten.
      - high
      - ``pipe_hold`` stops the sequencers at a window boundary; a 16-record
        FIFO raises it while 8 or fewer entries are free.
-     - ``backpressure`` (50,000-cycle stall, then 10% and 50% duty). To run.
+     - ``backpressure`` (50,000-cycle stall, then 10% and 50% duty). Passes.
    * - R3
      - A flop behind a closed clock gate never sees a synchronous reset, and
        an APB write in the two pclk edges after ``presetn`` rises was lost.
@@ -45,7 +45,7 @@ First review
        from flops held low until the internal reset ends.
      - ``apb_reset`` and ``core_reset`` (access in the first cycle after each
        reset); the four-state run; gate-level simulation from random starts.
-       To run.
+       Passes at both levels.
    * - R4
      - After a core reset alone the core's settings returned to defaults
        while APB still read the programmed ones, and an indirect read waiting
@@ -54,7 +54,7 @@ First review
      - The APB side resends the whole bundle after either reset; a
        settings-valid flag holds ``s_axis_tready`` low; a waiting access ends
        with ``pslverr`` at a core reset.
-     - ``core_reset`` and ``apb_reset``. To run.
+     - ``core_reset`` and ``apb_reset``. Passes.
    * - R5
      - Turned trackers put their M4 pins where no track reaches them, and
        upright they fitted nowhere in the first die.
@@ -62,7 +62,8 @@ First review
      - Trackers upright in a column east of the NE and SE slices; the die
        grows to about 413 x 348 um; one station on the solver-to-tracker path.
      - Floorplan check (memory orientation); top-level route (not reached
-       yet); the velocity-latency test. Placement and the latency test to run.
+       yet); the velocity-latency test. Orientation passes, the top routes with
+       no router violation, and the latency is 15 cycles.
    * - R6
      - Staggered slice blocks meant that a settings change at one slice's
        block boundary split the other slices' blocks over two bundles.
@@ -71,7 +72,7 @@ First review
        new bundle accepted only when no block of the older generation is in
        flight.
      - ``settings`` (change while all slices are mid-block; every block uses
-       exactly one bundle). To run.
+       exactly one bundle). Passes.
    * - R7
      - An APB clear of a tracker word one cycle after an update's read was
        lost or left the next peak flag wrong, and a 39-bit word read in two
@@ -80,27 +81,28 @@ First review
      - A tracker access waits while an update of that macro is between its
        read and its write; a snapshot register serves both halves.
      - ``tracker`` (clear and read swept around updates of the same region).
-       To run.
+       Passes.
    * - R8
      - ``P f`` needs 24 bits and its square 46, against a 16-bit record and a
        39-bit tracker word.
      - medium
      - A programmed rounding shift, saturation to 16 bits with a flag, and a
        32-bit squared speed.
-     - ``saturation`` (P at both extremes, f at -32 and 31). To run.
+     - ``saturation`` (P at both extremes, f at -32 and 31). Passes.
    * - R9
      - A 180 x 145 um slice gave 52% utilization with the bank channels
        uncounted.
      - medium
      - The outline is sized from the 63% target with the channels counted and
        confirmed on the placed slice.
-     - Floorplan check (utilization) on the placed slice. To run.
+     - Floorplan check (utilization) on the placed slice. Routed slice at
+       61.9% against 63%, still open.
    * - R10
      - The plan would have generated a Liberty view for the 64x64 register
        file that the kit already ships.
      - medium
      - The kit's typical Liberty, derated by 10%, and an own simulation model.
-     - ``signoff run --only macros`` on the slice (needs a layout). To run.
+     - ``signoff run`` on the slice, check macros. Passes.
 
 Second review
 -------------
@@ -122,7 +124,7 @@ Second review
        three macros in parallel; ``s_axis_tready`` and tracker accesses wait.
        A core reset clears the peaks.
      - Gate-level simulation from random memory contents; ``core_reset``
-       (peaks after a reset start from zero). To run.
+       (peaks after a reset start from zero). Passes at both levels.
    * - S2
      - With the FIFO one entry short of full, one record taken drops
        ``pipe_hold``, four slices start a window each, and four records
@@ -130,32 +132,32 @@ Second review
      - high
      - ``pipe_hold`` high while 8 or fewer entries are free, two records for
        each slice.
-     - ``backpressure`` with random duty. To run.
+     - ``backpressure`` with random duty. Passes.
    * - S3
      - A core reset in mid-block leaves the source mid-block, and counting
        1,024 beats from then on mixes two regions in every later block.
      - high
      - Every block ends at ``tlast``. A block of any other length than 1,024
        beats is discarded with its credit returned and an error flag set.
-     - ``malformed`` and ``core_reset``. To run.
+     - ``malformed`` and ``core_reset``. Passes.
    * - S4
      - With one angle below the floor the plan did not say which frequency
        the solver takes, and a natural reading stores a false peak.
      - medium
      - A no-flow angle counts as f = 0; with any no-flow flag the tracker is
        not updated and the peak flag is 0.
-     - ``flags`` (case noflow). To run.
+     - ``flags`` (case noflow). Passes.
    * - S5
      - Bins +k and -k can both exceed the floor, and the chosen sign then
        depends on the order in which bins arrive.
      - medium
      - A total order: larger magnitude, then larger power, then the positive
        bin.
-     - ``flags`` (case ties, real-valued data with equal powers). To run.
+     - ``flags`` (case ties, real-valued data with equal powers). Passes.
    * - S6
      - Two blocks of one region in two slices update the tracker back to back
        and lose a peak, and their records interleave out of window order.
      - medium
      - The dispatcher holds a block while an earlier block of the same region
        is in flight.
-     - ``same_region``. To run.
+     - ``same_region``. Passes.

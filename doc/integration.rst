@@ -65,5 +65,7 @@ Physical integration
 
 The block uses M1 to M7 for signals and carries its supply straps on M8 and
 M9, so you connect the supply from M9. The slices use nothing above M6. The
-hand-off views (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC)
-are built by ``make views``; the list of files is in the README.
+slice's hand-off views (GDS, LEF abstract, Liberty for SS, TT and FF, routed
+netlist, SPEF and SDC) are built by ``make slice-handoff`` and the top's GDS
+by ``make top-gds``. The top's own abstract and timing views are not built
+yet.
