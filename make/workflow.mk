@@ -64,3 +64,13 @@ signoff:
 	  $(MAKE) slice-check top-check latency || failed="$$failed own-checks"; \
 	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	  echo "signoff: every level and script passed"
+
+# layout picture of the routed top for the README
+.PHONY: picture
+picture: export PICTURE_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(TOP_SLICE_LEF)
+picture: export PICTURE_DEF = $(TOP_DIR)/6_final.def
+picture: export PICTURE_RESOLUTION = 0.5
+picture: export PICTURE_PNG = doc/images/sde_top_layout.png
+picture: export QT_QPA_PLATFORM = offscreen
+picture: $(TOP_DIR)/6_final.odb
+	openroad -no_init -exit scripts/layout_picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1

@@ -11,7 +11,7 @@ placed four times as two mirrored pairs around a spine (`sde_top`, with three
 2048x39 tracker macros). The frame bus of the beamformer crosses the block
 from north to south through three pipeline stations.
 
-![Placed top level](doc/images/sde_top_layout.png)
+![Routed top level, drawn by `make picture`](doc/images/sde_top_layout.png)
 
 **The design is not signed off.** Both levels are built at full size at
 714 ps through routing and GDS, and each has had a whole sign-off run. The
