@@ -24,3 +24,5 @@ slice_signoff_port_buffers,sde_slice,sign-off (timing),23.0,0.0,8.3,0,0,7533,
 slice_ir_register_files,sde_slice,sign-off (ir),23.9,0.0,7.8,0,0,7734,50674
 slice_signoff_whole,sde_slice,sign-off,23.9,0.0,7.8,0,0,7734,50674
 top_ir_bus_straps,sde_top,final,-0.0,0.0,9.8,0,0,5928,36678
+route_m3_pins_slice,sde_slice,final,16.4,0.0,11.0,0,0,7706,
+route_m3_pins_top,sde_top,final,24.4,0.0,8.7,0,0,,27877
