@@ -8,7 +8,7 @@ from pathlib import Path
 
 import sde_model as model
 
-# Blocks of the committed cases that the slice bench replays: random flow with
+# Blocks of the committed cases that the slice bench reuses: random flow with
 # noise, full-scale tones at bin -32, and real impulse trains
 SOURCE_BLOCKS = (("workload", 0), ("saturation", 0), ("ties", 2))
 
