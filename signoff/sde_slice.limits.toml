@@ -29,3 +29,9 @@ top_supply_layer = "M6"
 [power.macro_mw]
 fakeram7_256x32 = 1.0
 fakeregfile_64x64 = 1.2
+
+# Outline fixed at the RTL freeze: 157.788 x 152.010 um, 63% utilization when routed
+[[goal]]
+figure = "die_area_um2"
+min = 23985.0
+max = 23986.0

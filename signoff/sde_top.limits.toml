@@ -76,3 +76,9 @@ fakeram7_2048x39 = 2.5
 [[goal]]
 figure = "bench_region_cycles"
 max = 27033
+
+# Die fixed at the RTL freeze: 412.614 x 360.450 um
+[[goal]]
+figure = "die_area_um2"
+min = 148726.0
+max = 148727.5
