@@ -15,7 +15,6 @@ read_constraints
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc microns {value} { expr {double($value) / $::dbu} }
-proc snap {value step} { expr {ceil($value / $step - 1e-9) * $step} }
 
 # macro sizes
 set bank [[ord::get_db] findMaster $bank_master]
@@ -25,13 +24,16 @@ set regfile [[ord::get_db] findMaster $regfile_master]
 set regfile_width [microns [$regfile getWidth]]
 set site [[[ord::get_db] findMaster $tap_master] getSite]
 set site_width [microns [$site getWidth]]
-set row_height [microns [$site getHeight]]
 
 # Each half holds two rows of four facing pairs. A pair is one bank mirrored beside one
 # upright, with their pin edges facing across one channel, and pairs stand back to back,
 # across the centre line too.
 set pair_width [expr {2 * $bank_width + $bank_channel}]
-set core_width [snap [expr {8 * $pair_width}] $site_width]
+set core_width $slice_width
+set core_height $slice_height
+if {$core_width < 8 * $pair_width} {
+  error [format "floorplan: eight bank pairs need %.3f um, the fixed outline is %.3f um wide" [expr {8 * $pair_width}] $core_width]
+}
 
 # cell area after the scan swap, and the layout's growth by taps, tree and repair
 proc area {master} { expr {[microns [$master getWidth]] * [microns [$master getHeight]]} }
@@ -54,11 +56,15 @@ foreach inst [$block getInsts] {
 }
 set final_area [expr {($cell_area + $scan_growth) * $layout_growth}]
 
-# The core less the macros is sized so that the routed cells fill the target share of it.
-set free_area [expr {$final_area / $target_utilization}]
-set core_height [snap [expr {($free_area + $macro_area) / $core_width}] $row_height]
+# Cross-check the fixed outline against the netlist. The routed cells are expected to
+# fill the target share of the core less the macros, and a netlist that would move
+# that share by more than the tolerance stops here instead of moving the outline.
+set utilization [expr {$final_area / ($core_width * $core_height - $macro_area)}]
 puts [format "floorplan: %d flops, cells %.0f um2, expected routed %.0f um2, macros %.0f um2" $flops $cell_area $final_area $macro_area]
-puts [format "floorplan: core %.3f x %.3f um" $core_width $core_height]
+puts [format "floorplan: core %.3f x %.3f um, expected utilization %.2f%% (target %.1f%%)" $core_width $core_height [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+if {abs($utilization - $target_utilization) > $utilization_tolerance} {
+  error [format "floorplan: expected utilization %.2f%% leaves %.1f%% by more than %.1f points" [expr {100 * $utilization}] [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
+}
 
 initialize_floorplan -die_area [list 0 0 $core_width $core_height] -core_area [list 0 0 $core_width $core_height] -site [$site getName]
 source $platform/openRoad/make_tracks.tcl

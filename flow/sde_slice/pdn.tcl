@@ -51,6 +51,44 @@ define_pdn_grid -name memories -voltage_domains CORE -macro -orient {R0 R180 MX 
 add_pdn_connect -grid memories -layers {M4 M5}
 
 pdngen
+
+# Drop the supply vias that land on a macro's M4 bar within 48 nm of one of its
+# signal pins in line with it. The bar ends 24 nm from the pin row, and a strap
+# crossing that end gave a via whose M4 pad stood 32 nm from the router's wire
+# on the pin, against the deck's 40 nm end-to-end rule (M4.S.2), which the
+# technology LEF does not carry. Every bar keeps the other vias along it.
+set pin_gap [ord::microns_to_dbu 0.048]
+set pin_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    lappend pin_boxes [list [expr {[$box xMin] - $pin_gap}] [$box yMin] [expr {[$box xMax] + $pin_gap}] [$box yMax]]
+  }
+}
+set dropped 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} continue
+      foreach shape [$sbox getViaBoxes] {
+        if {[[$shape getTechLayer] getName] ne "M4"} continue
+        foreach pin $pin_boxes {
+          lassign $pin x0 y0 x1 y1
+          if {[$shape xMin] < $x1 && [$shape xMax] > $x0 && [$shape yMin] < $y1 && [$shape yMax] > $y0} {
+            odb::dbSBox_destroy $sbox
+            incr dropped
+            break
+          }
+        }
+        break
+      }
+    }
+  }
+}
+puts "pdn: $dropped supply vias beside macro pins dropped"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -2,12 +2,18 @@
 
 source [file join [file dirname [info script]] .. common stage.tcl]
 
-# outline
+# The outline was fixed at the RTL freeze, so that no netlist change, ECO or tool
+# update can move the hardened slice under the top.
+set slice_width 157.788
+set slice_height 152.010
+
+# floorplan
 set bank_master fakeram7_256x32
 set regfile_master fakeregfile_64x64
 set bank_channel 3.0
 set bank_row_gap 0.096
 set target_utilization 0.63
+set utilization_tolerance 0.005
 set layout_growth 1.10
 set macro_halo 2.0
 set accumulator_lift 10.8
