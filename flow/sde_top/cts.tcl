@@ -61,6 +61,7 @@ proc leaf_nets {net} {
   return $leaves
 }
 
+set tracker_leaves {}
 dict for {name net} $trackers {
   set inst [$block findInst $name]
   set pin [$inst findITerm clk]
@@ -77,9 +78,32 @@ dict for {name net} $trackers {
   if {$best eq ""} {
     error "tree: no leaf found under [$net getName] for $name"
   }
-  $pin connect [lindex $best 1]
-  puts [format "tree: %s on %s, %.1f um from its nearest flop" $name [[lindex $best 1] getName] [ord::dbu_to_microns [lindex $best 0]]]
+
+  # Drive the tracker from a copy of that leaf's buffer, fed from the same net.
+  # Its clock pin takes 25 fF, as much as forty flops, and two trackers hung on
+  # one leaf took that leaf's flops to a clock slew of 64 ps at TT.
+  set leaf_net [lindex $best 1]
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_buffer [$iterm getInst]
+    }
+  }
+  set buffer_name "clkbuf_tracker_[llength [dict keys $tracker_leaves]]"
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $buffer_name]
+  lassign [$leaf_buffer getLocation] leaf_x leaf_y
+  $buffer setLocation $leaf_x $leaf_y
+  $buffer setOrient [$leaf_buffer getOrient]
+  $buffer setPlacementStatus PLACED
+  $buffer setSourceType TIMING
+  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  set tracker_net [odb::dbNet_create $block "clknet_tracker_[llength [dict keys $tracker_leaves]]"]
+  $tracker_net setSigType CLOCK
+  [$buffer findITerm Y] connect $tracker_net
+  $pin connect $tracker_net
+  dict set tracker_leaves $name $buffer_name
+  puts [format "tree: %s on %s, beside %s, %.1f um from its nearest flop" $name $buffer_name [$leaf_buffer getName] [ord::dbu_to_microns [lindex $best 0]]]
 }
+global_connect
 
 # Clock the first station's flops one level of the tree early. Their data
 # comes from the frame-bus inputs at the registers' mean clock arrival, and with

@@ -38,9 +38,14 @@ puts "floorplan: slice $slice_width x $slice_height um, tracker $tracker_width x
 set strip [snap $strip_height $row_height]
 set spine [snap $spine_height $row_height]
 set column_width [expr {3 * $tracker_width + $tracker_channel + $east_channel}]
-set die_width [snap [expr {2 * $slice_width + $slice_channel + $column_gap + $column_width}] $site_width]
-set die_height [snap [expr {2 * $strip + 2 * $slice_height + $spine}] $row_height]
+set needed_width [snap [expr {2 * $slice_width + $slice_channel + $column_gap + $column_width}] $site_width]
+set needed_height [snap [expr {2 * $strip + 2 * $slice_height + $spine}] $row_height]
 puts [format "floorplan: die %.3f x %.3f um, strips %.2f um, spine %.2f um, column %.2f um" $die_width $die_height $strip $spine $column_width]
+
+# Check the fixed die against the views, which must fill it as they did at the freeze.
+if {abs($needed_width - $die_width) > 1e-3 || abs($needed_height - $die_height) > 1e-3} {
+  error [format "floorplan: the slices and trackers need %.3f x %.3f um, the fixed die is %.3f x %.3f um" $needed_width $needed_height $die_width $die_height]
+}
 
 initialize_floorplan -die_area "0 0 $die_width $die_height" -core_area "0 0 $die_width $die_height" -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl

@@ -2,7 +2,12 @@
 
 source [file join [file dirname [info script]] .. common stage.tcl]
 
-# outline
+# The die was fixed at the RTL freeze, so that no netlist change, ECO or tool
+# update can move the hardened block's outline or its pins.
+set die_width 412.614
+set die_height 360.450
+
+# floorplan
 set tracker_master fakeram7_2048x39
 set slice_master sde_slice
 set strip_height 8.1
