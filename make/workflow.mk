@@ -57,14 +57,16 @@ ci: ci-checks ci-function ci-layout ci-netlist latency
 	@echo "ci: all steps passed"
 
 # Sign-off of both levels from a clean build, then the own scripts. This runs
-# outside CI because each whole run takes about half an hour.
+# outside CI because each whole run takes about half an hour. SIGNOFF_FLAGS passes
+# options such as --record to both runs.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
 	$(MAKE) slice-handoff
 	$(MAKE) top-gds
 	@failed=""; \
-	  signoff run signoff/sde_slice.toml -j 8 || failed="$$failed sde_slice"; \
-	  signoff run signoff/sde_top.toml -j 8 || failed="$$failed sde_top"; \
+	  signoff run signoff/sde_slice.toml -j 8 $(SIGNOFF_FLAGS) || failed="$$failed sde_slice"; \
+	  signoff run signoff/sde_top.toml -j 8 $(SIGNOFF_FLAGS) || failed="$$failed sde_top"; \
 	  $(MAKE) flat-timing || failed="$$failed flat-timing"; \
 	  $(MAKE) slice-check top-check latency || failed="$$failed own-checks"; \
 	  $(MAKE) scan-shift reset-xcheck || failed="$$failed netlist-simulations"; \
