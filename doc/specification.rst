@@ -237,6 +237,24 @@ cycle: the sequencer's registered address reaches the banks, the bank output
 (240 ps at the slow corner, with the 10% derate of a typical-only view) goes
 through the multiplexer, and a register at the window stage takes it.
 
+The timing below counts cycles by clock edges. Cycle n starts at edge n, a
+pin's value in cycle n is the value that edge n samples, and a link carries a
+bin in cycle n when edge n sets its ``spN_valid``. A write, or an edge of a
+gated clock, is in cycle n when it takes place at edge n.
+
+Each accumulator register file is written only by pixels 0, 1 and 2, one word
+a cycle. The write enable and the link register both take a sum one edge after
+it is formed, and the register file writes on the edge after its enable. Pixel
+k's sum of a bin is therefore written 64 (3 - k) - 1 cycles before pixel 3's
+sum of the same bin leaves on the link, that is 191, 127 and 63 cycles before.
+The 192 writes of one angle and window fill the 192 cycles that end with the
+cycle in which the first bin of its spectrum leaves. No other cycle writes.
+This rules out pixel 3's cycles, every cycle in which the pipe is idle or held,
+and every cycle of a reset after its first, in which a write that was already
+enabled can still take place. A reset in mid-stream leaves the writes of that
+stream without a spectrum, and the next stream's pixel 0 overwrites them before
+any read.
+
 Spine
 ~~~~~
 
@@ -348,6 +366,42 @@ flops held low until their domain's internal reset has ended.
 Clock gates sit on each pipe, the loader's write path, the spine's solver and
 tracker stages and the APB register file, with their test enable on
 ``scan_en``.
+
+The slice's three gates open and close at fixed distances from its pins, with
+cycles counted as in section Slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gated branch
+     - Enabled while
+     - Edges outside a reset
+   * - Loader write path (``u_loader.u_write_gate``)
+     - The registered ``ld_valid`` is high
+     - In cycle n exactly when ``ld_valid`` is high in cycle n - 1
+   * - Pipe p (``u_pipe[p].u_datapath.u_clock_gate``)
+     - A sample, window product, FFT frame, accumulator operation or link bin
+       of the pipe is in flight
+     - In cycle n exactly when link p carries a bin in some cycle from n - 1
+       to n + 275
+
+A pipe clock thus starts 275 cycles before the first bin of a spectrum. It
+stops once the pipe is idle, after the one edge that follows the last bin and
+zeroes the link's fields. The spectra of a set follow each other every 256
+cycles, so the clock runs without a break while the sequencer reads. It stops
+only where two spectra are more than 277 cycles apart, when no set is full or
+``pipe_hold`` holds the sequencer at a window boundary. The 275 cycles
+run from the first gated edge, one edge after the free-running input register
+takes pixel 0's first sample, to pixel 3's first bin on the link. That is 192
+cycles for pixels 0 to 2 and 84 for pixel 3's first sample (3 in the window, 75
+in the FFT, 5 in the accumulator and 1 in the link register), less that first
+edge.
+
+Every gate's enable also includes the slice's synchronised reset. Each gated
+clock of the slice runs at every edge while ``rst_n`` is low and at the two
+edges after it rises, or at none after it in ``test_mode``, which bypasses the
+synchroniser. A reset empties the loader and the pipes, so their clocks then
+stop until the next beat or sample.
 
 What each reset does alone is given in the interface guide, section Resets.
 

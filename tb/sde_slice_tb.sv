@@ -32,6 +32,26 @@ module sde_slice_tb;
   // Within one rise of pipe_hold, spectra of at most this many windows may still begin.
   localparam int HOLD_WINDOWS = 2;
 
+  // A pipe clock runs from this many cycles before a spectrum's first bin
+  // until this many cycles after its last one.
+  localparam int GATE_LEAD = 275;
+  localparam int GATE_LAG = 1;
+
+  // Gated clocks run for this many edges after rst_n rises, the synchroniser's
+  // release, so no clock or write is judged that close to a reset.
+  localparam int RELEASE_EDGES = 2;
+
+  // Pixel 3's sum of a bin leaves the link 64 (3 - k) - 1 cycles after pixel
+  // k's sum of that bin is written, so writes are judged this late.
+  localparam int WRITE_LEAD = (PIXELS - 1) * FFT_POINTS - 1;
+
+  // cycles of history, more than GATE_LEAD and WRITE_LEAD
+  localparam int HISTORY = 512;
+
+  // probe units: one per pipe, then the loader's write path
+  localparam int UNITS = PIPES_PER_SLICE + 1;
+  localparam int LOADER_UNIT = PIPES_PER_SLICE;
+
   // clock and reset
   real period_ns;
   logic clk;
@@ -174,6 +194,32 @@ module sde_slice_tb;
   // outputs seen at the falling edge
   logic [2*(POWER_BITS + BIN_BITS + 2 + WINDOW_BITS + REGION_BITS + 2) + 1:0] outputs_seen;
 
+  // counts kept by the probes bound into the slice
+  int gate_probes [UNITS] = '{default: 0};
+  int write_probes [UNITS] = '{default: 0};
+  int stray_probes = 0;
+  int gate_edges [UNITS] = '{default: 0};
+  int ram_writes [UNITS] = '{default: 0};
+
+  // gated edges, writes and inputs of each cycle
+  bit history_edge [UNITS][HISTORY];
+  bit history_write [PIPES_PER_SLICE][HISTORY];
+  bit history_bin [PIPES_PER_SLICE][HISTORY];
+  bit history_load [HISTORY];
+  int edges_counted [UNITS] = '{default: 0};
+  int writes_counted [UNITS] = '{default: 0};
+  int recorded_cycle = 0;
+  int last_reset_cycle = 0;
+  int last_bin_cycle [PIPES_PER_SLICE] = '{default: -HISTORY};
+  bit probes_checked = 0;
+
+  // judged cycles, for the summary
+  int stopped_checked = 0;
+  int running_checked = 0;
+  int loader_checked = 0;
+  int writes_checked = 0;
+  int reset_checked = 0;
+
   // --------------------------------------------------------------------------
   // Reporting
 
@@ -187,6 +233,11 @@ module sde_slice_tb;
     if (finishing)
       return;
     finishing = 1;
+    if (errors == 0)
+      flush_gating();
+    $display("[%0d] clocks: %0d stopped and %0d running pipe clock cycles, %0d loader clock cycles, %0d reset cycles checked",
+             cycle, stopped_checked, running_checked, loader_checked, reset_checked);
+    $display("[%0d] accumulators: %0d pipe cycles checked for writes", cycle, writes_checked);
     $display("[%0d] run %s: %0d blocks done, %0d spectra and %0d bins checked, %0d credits, %0d errors",
              cycle, test_name, blocks_done, spectra_checked, bins_checked, free_pulses, errors);
     if (errors == 0) begin
@@ -507,6 +558,145 @@ module sde_slice_tb;
   endfunction
 
   // --------------------------------------------------------------------------
+  // Clock gates and accumulator writes
+
+  function automatic string unit_name(int unit);
+    return unit == LOADER_UNIT ? "loader write path" : $sformatf("pipe %0d", unit);
+  endfunction
+
+  function automatic void check_probes();
+    for (int unit = 0; unit < UNITS; unit++) begin
+      if (gate_probes[unit] != 1)
+        fail($sformatf("%s: %0d clock gates found, expected one", unit_name(unit), gate_probes[unit]));
+      if (unit != LOADER_UNIT && write_probes[unit] != 1)
+        fail($sformatf("%s: %0d accumulator register files found, expected one", unit_name(unit),
+                       write_probes[unit]));
+    end
+    if (write_probes[LOADER_UNIT] != 0 || stray_probes != 0)
+      fail($sformatf("%0d probes outside a pipe or the loader", write_probes[LOADER_UNIT] + stray_probes));
+    $display("[%0d] probes: %0d clock gates and %0d register files", cycle, UNITS, PIPES_PER_SLICE);
+    probes_checked = 1;
+  endfunction
+
+  function automatic bit bin_at(int pipe, int at);
+    if (at < 1 || at > recorded_cycle)
+      return 0;
+    return history_bin[pipe][at % HISTORY];
+  endfunction
+
+  // A pipe clock has an edge in cycle n exactly when its link carries a bin
+  // from n - GATE_LAG to n + GATE_LEAD. Bins after the last recorded cycle
+  // count as absent, which holds once every block is done.
+  function automatic void judge_pipe_clocks(int at);
+    bit edge_seen;
+    bit expected;
+    if (at < 1 || last_reset_cycle >= at - RELEASE_EDGES)
+      return;
+    for (int pipe = 0; pipe < PIPES_PER_SLICE; pipe++) begin
+      edge_seen = history_edge[pipe][at % HISTORY];
+      expected = last_bin_cycle[pipe] >= at - GATE_LAG;
+      if (edge_seen && !expected)
+        fail($sformatf("pipe %0d clock: edge in cycle %0d with no bin on its link from %0d cycles before to %0d after",
+                       pipe, at, GATE_LAG, GATE_LEAD));
+      else if (!edge_seen && expected)
+        fail($sformatf("pipe %0d clock: no edge in cycle %0d with a bin on its link from %0d cycles before to %0d after",
+                       pipe, at, GATE_LAG, GATE_LEAD));
+      if (expected)
+        running_checked++;
+      else
+        stopped_checked++;
+    end
+  endfunction
+
+  // Pixels 0 to 2 write in cycle n exactly when pixel 3's sum leaves the link
+  // 63, 127 or 191 cycles later.
+  function automatic void judge_writes(int at);
+    bit write_seen;
+    bit expected;
+    if (at < 1 || last_reset_cycle >= at)
+      return;
+    for (int pipe = 0; pipe < PIPES_PER_SLICE; pipe++) begin
+      write_seen = history_write[pipe][at % HISTORY];
+      expected = 0;
+      for (int later = 1; later < PIXELS; later++)
+        expected |= bin_at(pipe, at + later * FFT_POINTS - 1);
+      if (write_seen && !expected)
+        fail($sformatf("pipe %0d accumulator: write in cycle %0d with no bin on its link 63, 127 or 191 cycles later",
+                       pipe, at));
+      else if (!write_seen && expected)
+        fail($sformatf("pipe %0d accumulator: no write in cycle %0d, though its link carries a bin 63, 127 or 191 cycles later",
+                       pipe, at));
+      writes_checked++;
+    end
+  endfunction
+
+  // Record this cycle's gated edges, writes, link bins and loader beats, then
+  // judge what is known. Called at the falling edge before the inputs change.
+  function automatic void check_gating();
+    int slot;
+    bit reset_low;
+    bit reset_before;
+
+    if (cycle < 1)
+      return;
+    if (!probes_checked)
+      check_probes();
+    reset_before = cycle > 1 && last_reset_cycle == cycle - 1;
+    reset_low = rst_n !== 1'b1;
+    recorded_cycle = cycle;
+    slot = cycle % HISTORY;
+    if (reset_low)
+      last_reset_cycle = cycle;
+
+    // count the edges and writes of this cycle
+    for (int unit = 0; unit < UNITS; unit++) begin
+      history_edge[unit][slot] = gate_edges[unit] != edges_counted[unit];
+      edges_counted[unit] = gate_edges[unit];
+    end
+    for (int pipe = 0; pipe < PIPES_PER_SLICE; pipe++) begin
+      history_write[pipe][slot] = ram_writes[pipe] != writes_counted[pipe];
+      writes_counted[pipe] = ram_writes[pipe];
+      history_bin[pipe][slot] = (pipe == 0 ? sp0_valid : sp1_valid) === 1'b1;
+      if (history_bin[pipe][slot])
+        last_bin_cycle[pipe] = cycle;
+    end
+    history_load[slot] = ld_valid === 1'b1;
+
+    // Every gated clock runs through a reset and no accumulator is written.
+    // The first edge of a reset is not judged, because a register file may
+    // still take the write set up before it, and nothing is known before the
+    // first reset.
+    if (reset_low && reset_before) begin
+      for (int unit = 0; unit < UNITS; unit++)
+        if (!history_edge[unit][slot])
+          fail($sformatf("%s clock: no edge in cycle %0d of a reset", unit_name(unit), cycle));
+      for (int pipe = 0; pipe < PIPES_PER_SLICE; pipe++)
+        if (history_write[pipe][slot])
+          fail($sformatf("pipe %0d accumulator: write in cycle %0d of a reset", pipe, cycle));
+      reset_checked++;
+    end
+
+    // the write path's clock follows ld_valid by one cycle
+    if (cycle > 1 && last_reset_cycle < cycle - RELEASE_EDGES) begin
+      if (history_edge[LOADER_UNIT][slot] != history_load[(cycle - 1) % HISTORY])
+        fail($sformatf("loader write path clock: edge %0b in cycle %0d after ld_valid %0b", history_edge[LOADER_UNIT][slot],
+                       cycle, history_load[(cycle - 1) % HISTORY]));
+      loader_checked++;
+    end
+
+    judge_pipe_clocks(cycle - GATE_LEAD);
+    judge_writes(cycle - WRITE_LEAD);
+  endfunction
+
+  // judge the cycles still waiting for later bins, once no more will come
+  function automatic void flush_gating();
+    for (int at = recorded_cycle - GATE_LEAD + 1; at <= recorded_cycle; at++)
+      judge_pipe_clocks(at);
+    for (int at = recorded_cycle - WRITE_LEAD + 1; at <= recorded_cycle; at++)
+      judge_writes(at);
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Loader link driver
 
   function automatic void drive_idle(bit keep_tags);
@@ -592,6 +782,7 @@ module sde_slice_tb;
       outputs_seen = {sp0_power, sp0_bin, sp0_angle, sp0_window, sp0_region, sp0_gen, sp0_valid,
                       sp1_power, sp1_bin, sp1_angle, sp1_window, sp1_region, sp1_gen, sp1_valid,
                       ld_free, sts_busy};
+      check_gating();
 
       // reset: outputs low from the second falling edge in reset
       if (!rst_n)
@@ -832,3 +1023,67 @@ module sde_slice_tb;
   end
 
 endmodule
+
+// Probe of one clock gate or accumulator register file. It counts the rising
+// edges of clk on which enable is not low, and takes its pipe from its own
+// instance path.
+
+module sde_slice_tb_probe
+  import sde_pkg::*;
+#(
+  parameter bit WRITES = 1'b0
+) (
+  input logic clk,
+  input logic enable
+);
+
+  int unit = -1;
+
+  function automatic int find(string text, string word);
+    for (int index = 0; index + word.len() <= text.len(); index++)
+      if (text.substr(index, index + word.len() - 1) == word)
+        return index;
+    return -1;
+  endfunction
+
+  // Find the unit and report to the testbench
+  initial begin
+    string path;
+    string rest;
+    int place;
+    path = $sformatf("%m");
+    place = find(path, ".u_pipe[");
+    if (place >= 0) begin
+      rest = path.substr(place + 8, path.len() - 1);
+      if (find(rest, "]") > 0)
+        unit = rest.substr(0, find(rest, "]") - 1).atoi();
+      if (unit >= PIPES_PER_SLICE)
+        unit = -1;
+    end else if (find(path, ".u_loader.") >= 0) begin
+      unit = PIPES_PER_SLICE;
+    end
+    if (unit < 0) begin
+      $display("probe outside a pipe or the loader: %s", path);
+      sde_slice_tb.stray_probes++;
+    end else if (WRITES) begin
+      sde_slice_tb.write_probes[unit]++;
+    end else begin
+      sde_slice_tb.gate_probes[unit]++;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (unit >= 0 && enable !== 1'b0) begin
+      if (WRITES)
+        sde_slice_tb.ram_writes[unit]++;
+      else
+        sde_slice_tb.gate_edges[unit]++;
+    end
+  end
+
+endmodule
+
+// Bind the probes by cell type and not by instance path, because a flattened
+// slice keeps instances only of its cells and macros.
+bind ICGx1_ASAP7_75t_R sde_slice_tb_probe #(.WRITES(1'b0)) u_gate_probe (.clk(GCLK), .enable(1'b1));
+bind fakeregfile_64x64 sde_slice_tb_probe #(.WRITES(1'b1)) u_write_probe (.clk(wclk), .enable(wen_in));
