@@ -135,3 +135,95 @@ take a write that was enabled before it. Neither are the two edges after a
 reset, where the synchroniser releases. The new checks run only in the slice
 testbench. Sign-off's gate-level runs use the top testbench, which has no
 probes. Each slice run took up to about 1 s longer in ``make slice-bench``.
+
+Top testbench
+-------------
+
+At a release only the top testbench counts, so the same checks were tried in
+``tb/sde_tb.sv`` for each of the four slices where it stands. A checker was
+bound into every ``sde_slice`` to judge its own slice's links, and the probes
+of the slice testbench were bound by cell type into every clock gate and
+``fakeregfile_64x64``. Each probe found its slice (``u_slice_nw``, ``ne``,
+``sw`` or ``se``) and its pipe or the loader from its own instance path. The
+spine's three gates (solver, tracker and APB register file) were told apart
+by their path and counted, but not judged, because the specification gives no
+cycle relation for them. A run failed unless the probes found exactly 12
+slice gates, 8 register files, the three spine gates and 4 slice checkers.
+The layout resizes clock gates (the routed netlists hold ``ICGx2``, ``ICGx4``
+and ``ICGx8DC`` cells), so the probe was bound into every drive strength and
+threshold voltage of the kit's gate. At the top, ``ld_valid`` of a slice comes
+from a spine register, so the loader's gated edge is expected two falling
+edges after the checker sees it high.
+
+``make bench`` passed all ten runs on the RTL with these checks, and each run
+printed its probe count, for example the ``workload`` run:
+
+.. code-block:: text
+
+   [1] probes: 12 slice clock gates, 8 register files, 3 spine clock gates, 4 slice checkers
+   [107456] clocks: 71832 stopped and 787272 running pipe clock cycles, 429552 loader clock cycles, 256 reset cycles checked
+   [107456] accumulators: 859120 pipe cycles checked for writes
+
+Every run of the top testbench failed on the scratch copies of mutants 12, 15
+and 19, in every slice, and the further bad inputs below failed the
+``tracker`` run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - First errors
+   * - Mutant 12, mutant 19
+     - ``slice se pipe 0 clock: edge in cycle 68 with no bin on its link from 1 cycles before to 275 after``
+   * - Mutant 15
+     - ``slice se pipe 1 accumulator: write in cycle 2 of a reset``
+   * - Loader gate enabled in every cycle
+     - ``slice se loader write path clock: edge 1 in cycle 68 after ld_valid 0``
+   * - Pipe gate without the reset term
+     - ``slice se pipe 0 clock: no edge in cycle 2 of a reset``
+   * - Bind of ``sde_slice`` and of ``ICGx1_ASAP7_75t_R`` removed
+     - ``slice nw: 0 gating checkers bound, expected one``, then ``0 clock gates found`` for every slice unit and spine gate
+
+The change was not kept, because sign-off does not allow it in the main
+testbench. ``signoff run signoff/sde_slice.toml --only design`` fails on the
+binds, while the same statements pass in the slice testbench, which is an
+extra bench:
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed, 10 s
+           fail bench/inside: 42 places where the bench reaches inside the design: tb/sde_tb.sv:2191 bind sde_slice, tb/sde_tb.sv:2193 bind fakeregfile_64x64, ...
+
+The clock gates and the register file writes cannot be seen at the top's
+ports, so the top testbench cannot check them without reaching inside the
+design. A release run cannot be restricted with ``--only``, so the share that
+the top testbench catches alone was read from the verdicts of ``--only
+mutants``, where a mutant that the top testbench catches is named by one of
+its runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top testbench as committed
+     - With the probes (not kept)
+   * - All mutants by the top testbench alone
+     - 24 of 30 (80.0%)
+     - 27 of 30 (90.0%)
+
+``signoff run signoff/sde_slice.toml --only mutants -j 4`` with the probes in
+the top testbench (444 s) caught mutants 12, 15 and 19 in its ``tracker`` run
+and printed:
+
+.. code-block:: text
+
+   note: all: 90.0% by the design's own bench alone, which is what binds at a release
+   note: control: 100.0% by the design's own bench alone, which is what binds at a release
+
+Mutant 0 (a bit of the window multiplier) is still caught only by the slice
+testbench's spectrum checks. The ``--only design`` failure above stands
+against this figure, so the release bar is still unmet with the committed
+top testbench. The top's own ``--only bench,coverage``, the four-state runs
+and the gate-level runs were not run with the probes. ``make bench`` took
+127 s for the ten runs with the probes against 111 s without, on a loaded
+machine.
