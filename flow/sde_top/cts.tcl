@@ -105,30 +105,36 @@ dict for {name net} $trackers {
 }
 global_connect
 
-# Clock the first station's flops one level of the tree early. Their data
-# comes from the frame-bus inputs at the registers' mean clock arrival, and with
-# no shared clock path to credit, each input needed some 60 ps of hold delay at
-# FF, which the slow corner then pays three times over against its setup budget.
-set station_leaves {}
-foreach inst [$block getInsts] {
-  if {[string match u_fbus_st1.* [$inst getName]] && [[$inst getMaster] isSequential]} {
-    set leaf_net [[$inst findITerm CLK] getNet]
-    foreach iterm [$leaf_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        dict set station_leaves [[$iterm getInst] getName] [$iterm getInst]
+# Clock the first and last stations' flops one level of the tree early. The
+# first station's data comes from the frame-bus inputs at the registers' mean
+# clock arrival, and with no shared clock path to credit, each input needed some
+# 60 ps of hold delay at FF, which the slow corner then pays three times over
+# against its setup budget. The last station's branch crosses the south slice on
+# one 155 um M7 wire that no repeater can break, and its flops, which drive the
+# frame-bus outputs, came 38 ps after the port registers' mean at SS, over the
+# 35.7 ps that sign-off allows.
+foreach station {u_fbus_st1 u_fbus_st3} {
+  set station_leaves {}
+  foreach inst [$block getInsts] {
+    if {[string match $station.* [$inst getName]] && [[$inst getMaster] isSequential]} {
+      set leaf_net [[$inst findITerm CLK] getNet]
+      foreach iterm [$leaf_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          dict set station_leaves [[$iterm getInst] getName] [$iterm getInst]
+        }
       }
     }
   }
-}
-dict for {name leaf} $station_leaves {
-  set input [$leaf findITerm A]
-  foreach iterm [[$input getNet] getITerms] {
-    if {[$iterm isOutputSignal] && [bus_repeater [$iterm getInst]]} {
-      $input connect [[[$iterm getInst] findITerm A] getNet]
+  dict for {name leaf} $station_leaves {
+    set input [$leaf findITerm A]
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [bus_repeater [$iterm getInst]]} {
+        $input connect [[[$iterm getInst] findITerm A] getNet]
+      }
     }
   }
+  puts "tree: [dict size $station_leaves] leaves of $station moved one level up"
 }
-puts "tree: [dict size $station_leaves] leaves of station 1 moved one level up"
 
 # Keep the stations' flops, bus drivers and port buffers where they stand from
 # here on, because the three cycles of the frame bus rest on their strips and
