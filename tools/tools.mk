@@ -24,26 +24,31 @@ sim_four_state = $(SIM) sim -f $(1) --top $(2) --seed $(3) $(4)
 # equivalence of a level's last netlist with its RTL: $(call run_equiv,LEVEL,NETLIST,LOG)
 # The checker refuses paths through a symbolic link and inputs in its own folder, so it runs
 # in the real build folder with its inputs one folder below. Scan outputs come off both sides.
+# equiv_steps takes a fourth argument, the work folder under the level's build folder, and
+# leaves the checker's exit in status, or ends with 6 where a step before the checker fails.
 comma := ,
 empty :=
 space := $(empty) $(empty)
 yaml_list = $(subst $(space),$(comma) ,$(strip $(foreach item,$(1),'$(item)')))
 
-define run_equiv
-	@work=$$(realpath -m $(BUILD)/$(1)/equiv); rm -rf $$work; mkdir -p $$work/in $(dir $(3)); \
-	echo "equiv: reference of $(1)"; \
-	$(SYNTH) ref --top $(1) $(addprefix --lib ,$(LIB_FILES)) $(addprefix --blackbox ,$(SYNTH_BLACKBOXES)) \
-	  $(addprefix --remove-port ,$(SCAN_OUT_PORTS)) --findings $$work/in/ref.found \
-	  -o $$work/in/ref.v $(VERILOG_FILES) > $$work/ref.log 2>&1 || { tail -5 $$work/ref.log; exit 1; }; \
-	echo "equiv: netlist $(2) without $(SCAN_OUT_PORTS)"; \
-	python3 tools/strip_ports.py $(2) $(1) $(SCAN_OUT_PORTS) > $$work/in/net.v || exit 1; \
-	cp -r $(RESULTS_DIR)/stages $$work/in/stages; \
-	sed -e "s|@LIBS@|$(call yaml_list,$(LIB_FILES))|" -e "s|@TOP@|$(1)|g" $(or $(EQUIV_JOB),tools/equiv_job.yaml) > $$work/job.yaml; \
-	echo "equiv: proving, log in $(3)"; start=$$(date +%s); \
-	( cd $$work && $(EQUIV) --config job.yaml > equiv.log 2>&1 ); status=$$?; \
-	cp $$work/equiv.log $(3); \
-	echo "equiv: exit $$status after $$(( $$(date +%s) - start )) s"; tail -4 $(3); exit $$status
+define equiv_steps
+work=$$(realpath -m $(BUILD)/$(1)/$(or $(4),equiv)); rm -rf $$work; mkdir -p $$work/in $(dir $(3)); \
+echo "equiv: reference of $(1)"; \
+$(SYNTH) ref --top $(1) $(addprefix --lib ,$(LIB_FILES)) $(addprefix --blackbox ,$(SYNTH_BLACKBOXES)) \
+  $(addprefix --remove-port ,$(SCAN_OUT_PORTS)) --findings $$work/in/ref.found \
+  -o $$work/in/ref.v $(VERILOG_FILES) > $$work/ref.log 2>&1 || { tail -5 $$work/ref.log; exit 6; }; \
+grep "^Warning" $$work/ref.log | sed "s/^/equiv: reference: /"; \
+echo "equiv: netlist $(2) without $(SCAN_OUT_PORTS)"; \
+python3 tools/strip_ports.py $(2) $(1) $(SCAN_OUT_PORTS) > $$work/in/net.v || exit 6; \
+cp -r $(RESULTS_DIR)/stages $$work/in/stages; \
+sed -e "s|@LIBS@|$(call yaml_list,$(LIB_FILES))|" -e "s|@TOP@|$(1)|g" $(or $(EQUIV_JOB),tools/equiv_job.yaml) > $$work/job.yaml; \
+echo "equiv: proving, log in $(3)"; start=$$(date +%s); \
+( cd $$work && $(EQUIV) --config job.yaml > equiv.log 2>&1 ); status=$$?; \
+cp $$work/equiv.log $(3); \
+echo "equiv: exit $$status after $$(( $$(date +%s) - start )) s"; tail -4 $(3)
 endef
+
+run_equiv = @$(call equiv_steps,$(1),$(2),$(3)); exit $$status
 
 # gate-level simulation with the kit's cell models, their delays and timing checks off:
 # $(call sim_gates,FILE_LIST,TOP,SEED,PLUSARGS), ending with 1 on an error or a failed assertion
