@@ -6,14 +6,24 @@ CI_CORES ?= 4
 .PHONY: ci ci-function ci-slice-function ci-top-function ci-checks ci-layout ci-slice-layout ci-top-layout ci-netlist top-equiv
 
 # equivalence of the top's routed netlist with its RTL, the slices compared at their pins
-top-equiv: export RESULTS_DIR := $(TOP_DIR)/synth
-top-equiv: export VERILOG_FILES := $(TOP_RTL_COPY)
-top-equiv: export LIB_FILES = $(STD_LIB_FILES) $(foreach macro,$(TOP_MACROS),$(LIB_DIR)/$(macro).lib) $(realpath $(TOP_SLICE_LIB))
-top-equiv: SYNTH_BLACKBOXES := sde_slice
-top-equiv: SCAN_OUT_PORTS := scan_out
-top-equiv: EQUIV_JOB := tools/equiv_job_top.yaml
+top-equiv top-equiv-check: export RESULTS_DIR := $(TOP_DIR)/synth
+top-equiv top-equiv-check: export VERILOG_FILES := $(TOP_RTL_COPY)
+top-equiv top-equiv-check: export LIB_FILES = $(STD_LIB_FILES) $(foreach macro,$(TOP_MACROS),$(LIB_DIR)/$(macro).lib) $(realpath $(TOP_SLICE_LIB))
+top-equiv top-equiv-check: SYNTH_BLACKBOXES := sde_slice
+top-equiv top-equiv-check: SCAN_OUT_PORTS := scan_out
+top-equiv top-equiv-check: EQUIV_JOB := tools/equiv_job_top.yaml
 top-equiv: $(TOP_DIR)/6_final.odb
 	$(call run_equiv,$(TOP),$(TOP_DIR)/6_final.v,$(TOP_DIR)/logs/equiv.log)
+
+# The same proof of a copy of the routed netlist whose first XOR gate is turned into an
+# XNOR, which must end as not equivalent (exit 1). An undecided proof fails this check.
+.PHONY: top-equiv-check
+top-equiv-check: $(TOP_DIR)/6_final.odb
+	@mkdir -p $(TOP_DIR)/equiv_bad
+	@python3 scripts/swap_cell.py $(TOP_DIR)/6_final.v --cell 'XOR2(x\w+)' --into 'XNOR2\1' > $(TOP_DIR)/equiv_bad/6_final.v
+	@( $(call equiv_steps,$(TOP),$(TOP_DIR)/equiv_bad/6_final.v,$(TOP_DIR)/logs/equiv_check.log,equiv_check); exit $$status ); status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "top equiv check: FAIL, the changed netlist ended with exit $$status, not 1"; exit 1; fi; \
+	  echo "top equiv check: PASS, the changed netlist was found not equivalent"
 
 # function checks of each level: sources, testbench, coverage and mutants
 ci-slice-function:
@@ -44,6 +54,7 @@ ci-top-layout: $(TOP_DIR)/6_final.odb
 	python3 scripts/slvt_share.py $(TOP_DIR)/6_final.def
 	python3 scripts/ci_gate.py --level sde_top --timing $(TOP_DIR)/reports/6_final_timing.rpt --drc $(TOP_DIR)/reports/6_final_drc.rpt
 	$(MAKE) top-equiv || python3 scripts/ci_gate.py --level sde_top --failed equiv
+	$(MAKE) top-equiv-check
 	$(MAKE) top-early
 
 ci-layout: ci-slice-layout ci-top-layout

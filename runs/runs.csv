@@ -31,3 +31,4 @@ slice_signoff_freeze,sde_slice,sign-off,23.3,0.0,11.7,0,0,7686,50651
 top_ir_grid,sde_top,sign-off (timing and ir),11.8,0.0,7.7,0,0,5959,36858
 top_signoff_freeze,sde_top,sign-off,23.2,0.0,8.8,0,14,6089,37904
 slice_mutants_gating,sde_slice,sign-off (mutants),,,,,,,
+top_equiv,sde_top,equivalence,,,,,,,
