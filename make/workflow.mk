@@ -85,34 +85,3 @@ signoff:
 	  $(MAKE) handoff || failed="$$failed handoff"; \
 	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	  echo "signoff: every level and script passed"
-
-# Hand-off views for chip integration, copied from the final stages of both
-# levels into one folder: GDS, the slice's abstract and timing views, and each
-# level's netlist, parasitics and constraints.
-HANDOFF_DIR := $(BUILD)/handoff
-SLICE_HANDOFF := $(SLICE_DIR)/6_final.gds $(SLICE_VIEWS) $(SLICE_DIR)/6_final.v $(SLICE_DIR)/6_final.spef $(SLICE_DIR)/6_final.sdc
-TOP_HANDOFF := $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef $(TOP_DIR)/6_final.sdc
-
-$(addprefix $(SLICE_DIR)/6_final.,v spef sdc): $(SLICE_DIR)/6_final.odb ;
-$(addprefix $(TOP_DIR)/6_final.,v spef sdc): $(TOP_DIR)/6_final.odb ;
-
-.PHONY: handoff
-handoff: $(SLICE_HANDOFF) $(TOP_HANDOFF)
-	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/$(SLICE) $(HANDOFF_DIR)/$(TOP)
-	@for file in $(SLICE_HANDOFF); do \
-	  name=$$(basename $$file); cp $$file $(HANDOFF_DIR)/$(SLICE)/$${name/6_final/$(SLICE)}; done
-	@for file in $(TOP_HANDOFF); do \
-	  name=$$(basename $$file); cp $$file $(HANDOFF_DIR)/$(TOP)/$${name/6_final/$(TOP)}; done
-	@cp constraints/$(SLICE).sdc $(HANDOFF_DIR)/$(SLICE)/$(SLICE)_source.sdc
-	@cp constraints/$(TOP).sdc $(HANDOFF_DIR)/$(TOP)/$(TOP)_source.sdc
-	@ls -l $(HANDOFF_DIR)/*
-
-# layout picture of the routed top for the README
-.PHONY: picture
-picture: export PICTURE_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(TOP_SLICE_LEF)
-picture: export PICTURE_DEF = $(TOP_DIR)/6_final.def
-picture: export PICTURE_RESOLUTION = 0.5
-picture: export PICTURE_PNG = doc/images/sde_top_layout.png
-picture: export QT_QPA_PLATFORM = offscreen
-picture: $(TOP_DIR)/6_final.odb
-	openroad -no_init -exit scripts/layout_picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1
