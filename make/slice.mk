@@ -9,6 +9,11 @@ SLICE_RTL_COPY := $(addprefix $(SLICE_DIR)/synth/rtl/,$(notdir $(SLICE_RTL)))
 SLICE_COMMON := $(sort $(wildcard flow/common/*.tcl))
 SLICE_MACROS := fakeram7_256x32 fakeregfile_64x64
 
+# The placer, tree builder and router give results that depend on their thread count, so
+# every build of the slice, in CI and at sign-off alike, runs its stages on 8 threads.
+SLICE_THREADS := 8
+$(SLICE_DIR)/%: export NUM_CORES := $(SLICE_THREADS)
+
 # variables of the synthesis script and the layout scripts
 $(SLICE_DIR)/%: export DESIGN_NAME := $(SLICE)
 $(SLICE_DIR)/%: export VERILOG_FILES := $(SLICE_RTL_COPY)

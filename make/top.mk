@@ -15,6 +15,11 @@ TOP_SLICE_LIB ?= $(BUILD)/sde_slice/views/sde_slice_SS.lib
 TOP_SLICE_FAST_LIB ?= $(BUILD)/sde_slice/views/sde_slice_FF.lib
 TOP_FAST_LIB_FILES := $(call corner_libs,FF) $(foreach macro,$(TOP_MACROS),$(LIB_DIR)/$(macro).lib) $(TOP_SLICE_FAST_LIB)
 
+# The placer, tree builder and router give results that depend on their thread count, so
+# every build of the top, in CI and at sign-off alike, runs its stages on 6 threads.
+TOP_THREADS := 6
+$(TOP_DIR)/%: export NUM_CORES := $(TOP_THREADS)
+
 # variables of the synthesis script and the layout scripts
 $(TOP_DIR)/%: export DESIGN_NAME := $(TOP)
 $(TOP_DIR)/%: export VERILOG_FILES := $(TOP_RTL_COPY)
