@@ -9,6 +9,16 @@ of the south edge, which faces the spine. The flow scripts under
 sizes, so you change a setting in ``flow/sde_slice/setup.tcl`` and not a
 coordinate.
 
+.. figure:: images/sde_slice_layout.png
+   :width: 80%
+
+   The routed slice, drawn by ``make picture``. Set 0 of the banks (red) fills
+   the row along the north edge and set 1 (purple) the row below it, with
+   pipe 0's banks in the west half and pipe 1's in the east half. The cells of
+   pipe 0 are yellow and those of pipe 1 cyan, and the accumulators are green.
+   The south edge holds every signal pin in its east quarter. Supply, fill and
+   the cells outside the two pipes are not drawn.
+
 Slice outline
 -------------
 
