@@ -91,7 +91,7 @@ TOP_PIN_EDGES := 'fbus_in*=north:M7' 'fbus_out*=south:M7' 'm_axis_*=east:M4' '*=
 TOP_ABSTRACT_PINS = python3 -B scripts/abstract_pins.py --tech-lef $(TECH_LEF) --supply-layer M9 $(addprefix --edge ,$(TOP_PIN_EDGES))
 
 $(TOP_LEF_VIEW): $(HANDOFF_TOP)/6_final.odb $(HANDOFF_SLICE)/views/sde_slice_SS.lib $(HANDOFF_TOP)/stamps/handoff
-	@mkdir -p $(dir $@)
+	@mkdir -p $(dir $@) $(HANDOFF_TOP)/views/model
 	@echo "abstract of sde_top, log in $(HANDOFF_TOP)/logs/abstract.log"
 	@$(call run_pnr,flow/sde_top/abstract.tcl,$(HANDOFF_TOP)/logs/abstract.log)
 	@grep "^abstract:" $(HANDOFF_TOP)/logs/abstract.log
