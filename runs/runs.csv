@@ -32,3 +32,8 @@ top_ir_grid,sde_top,sign-off (timing and ir),11.8,0.0,7.7,0,0,5959,36858
 top_signoff_freeze,sde_top,sign-off,23.2,0.0,8.8,0,14,6089,37904
 slice_mutants_gating,sde_slice,sign-off (mutants),,,,,,,
 top_equiv,sde_top,equivalence,,,,,,,
+floorplan_fixed_outlines,sde_slice,floorplan,,,,,,,
+top_cts_tracker_leaves,sde_top,sign-off (clocks and slack),24.6,0.0,0.8,0,,6111,38877
+slice_pdn_bank_vias,sde_slice,sign-off,23.3,0.0,11.7,0,0,7686,50651
+signoff_closure,sde_slice,sign-off,23.3,0.0,11.7,0,0,7686,50651
+signoff_closure,sde_top,sign-off,24.6,0.0,0.8,0,0,6111,38877

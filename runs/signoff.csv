@@ -14,16 +14,16 @@ sde_slice,synth_cells,43226
 sde_slice,timed_endpoints,42061
 sde_slice,wire_length_um,312866
 sde_top,bench_region_cycles,24616
-sde_top,cell_area_um2,6088.91
+sde_top,cell_area_um2,6111.45
 sde_top,core_area_um2,148727
 sde_top,die_area_um2,148727
 sde_top,excepted_endpoints,2416
 sde_top,exceptions,12
-sde_top,hold_slack_ns,0.008757
+sde_top,hold_slack_ns,0.000777
 sde_top,max_delays_ns,15.714
 sde_top,period_ns,0.714
-sde_top,power_mw,913.15
-sde_top,setup_slack_ns,0.023156
+sde_top,power_mw,913.508
+sde_top,setup_slack_ns,0.024561
 sde_top,synth_cells,27033
 sde_top,timed_endpoints,37812
-sde_top,wire_length_um,513868
+sde_top,wire_length_um,516460

@@ -23,8 +23,8 @@ do where the bit is read. The checker then kept looking for a relation
 between the registers until its budget ran out.
 
 The APB side answers a tracker access to a region of 6,144 or more at once
-with ``pslverr`` and never sends it to the core (the interface
-specification, section Tracker access), so the read is not reached in the
+with ``pslverr`` and never sends it to the core (Karst-SDE interface
+guide, section Tracker access), so the read is not reached in the
 whole design. The proof did not find that out within 2,075 s.
 
 The top's job now lets an open bit of the reference take any value, which is

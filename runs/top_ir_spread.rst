@@ -165,6 +165,28 @@ A copy of the abstract without the pins' M1 and M2 shapes
 (``IR_SPREAD_CUT_OPTIONS=--only-layer``) gave the same figures to 0.001%, so
 the rail ends at the slice's edges carry no noticeable share of its current.
 
+Closing layout
+--------------
+
+``make signoff`` reran the check on the layout of commit f20406c with the
+power table of that layout's whole run (``runs/signoff_closure.rst``), in
+which all 38,880 names with power are in the layout. The top's own cells draw
+38.71 mW. It took 357 s.
+
+.. code-block:: text
+
+   ir-spread: VDD north strip     0.787 %   5.51 mV  pass at _30062_ (46.953, 356.670)
+   ir-spread: VDD slice pins      0.299 %   2.09 mV  pass at u_slice_nw (78.894, 259.433)
+   ir-spread: VSS north strip     1.024 %   7.17 mV  pass at _29818_ (15.957, 355.320)
+   ir-spread: VSS slice pins      0.329 %   2.30 mV  pass at u_slice_nw (78.894, 261.168)
+   ir-spread: pass, every area at most 1.5 %
+
+The slice's whole run of the same commit reads 0.81% on VDD and 0.63% on VSS
+inside the slice. The drop at a slice's cells is then at most 0.30% + 0.81% =
+1.11% on VDD and 0.33% + 0.63% = 0.96% on VSS. Even the top's worst area
+added to the slice's worst stays at 1.60% on VDD and 1.65% on VSS, within the
+2.5% that the two levels share on each rail. The 0.3% bad input was not rerun on this layout.
+
 What the check does not model
 -----------------------------
 
