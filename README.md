@@ -13,19 +13,18 @@ from north to south through three pipeline stations.
 
 ![Routed top level, drawn by `make picture`](doc/images/sde_top_layout.png)
 
-**The design is not signed off.** The RTL is frozen at commit eca9945 (run
-record `runs/rtl_freeze.rst`), and both levels have been built from it at
-full size through routing and GDS and run through a whole sign-off.
-The slice's run is OPEN on its mutant score alone. The top's run FAILS on
-DRC (14 markers inside the slices' own layout) and on the slew at one clock
-pin, and is OPEN on static IR drop, where sign-off's model of a hardened
-block's load is the cause (see below), and on the slice's open run.
-Every open item is listed in `signoff/pending`.
+**Sign-off status.** The slice is signed off: its whole run at commit
+f20406c says SIGNOFF PASS. The top's whole run at the same commit is OPEN on
+static IR drop alone, an item where the sign-off command cannot serve this
+design (see below); every other check of the top passes, levels included.
+The RTL is frozen at commit eca9945 (run record `runs/rtl_freeze.rst`).
+Every open item is listed in `signoff/pending` with its figure and cause.
 
 ## RTL freeze and outline
 
 Later RTL changes need a reason from a report, a review finding or a failing
-test. The outlines below are fixed with the freeze.
+test. The outlines below are fixed with the freeze, as constants of each
+level's floorplan and as goals of the limits (`runs/floorplan_fixed_outlines.rst`).
 
 | Level | Outline | die_area_um2 |
 |---|---|---|
@@ -34,48 +33,69 @@ test. The outlines below are fixed with the freeze.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, on the layouts of
-commit 3470b45 (RTL freeze eca9945). "Whole sign-off" is `signoff run` of that
-level from a clean checkout, recorded in `runs/signoff.csv`, with its run
-record in `runs/slice_signoff_freeze.rst` and `runs/top_signoff_freeze.rst`.
-Memory timing and power rest on typical-only SRAM views derated by 10%, so
-those figures are estimates.
+Every figure below comes from the layouts of commit f20406c (RTL freeze
+eca9945), built and signed off by one `make signoff SIGNOFF_FLAGS=--record`
+from a clean checkout; its run record is `runs/signoff_closure.rst`, and
+`runs/signoff.csv` holds the figures of both whole runs. "Whole sign-off" is
+that level's `signoff run`. Memory timing and power rest on typical-only SRAM
+views derated by 10%, so those figures are estimates.
 
 | Target | Limit | Slice | Top | Run |
 |---|---|---|---|---|
-| Setup at SS, 714 ps, 5% OCV, 21 ps | WNS >= 0 | +23.3 ps | +23.2 ps | whole sign-off |
-| Hold at FF, 8 ps | WNS >= 0 | +11.7 ps | +8.8 ps | whole sign-off |
-| Scan shift at 200 MHz | met | +1,753 ps setup | +1,860 ps setup | whole sign-off |
-| Flat timing across both levels, SS and FF, func and shift | no failing end | | worst +5.8 ps setup, +2.8 ps hold; +97.0 ps and +42.0 ps across the slice pins | `make flat-timing` (`runs/flat_timing.rst`) |
-| Static IR drop | slice 1.0%, top 1.5% | 0.81% | 4.46% (open, sign-off's point load); 1.04% with the load spread | whole sign-off; `make top-ir-spread` for the top (see below) |
-| DRC and LVS | clean | pass, pass | 14 M4.S.2 markers inside the slices (fail), pass | whole sign-off |
+| Sign-off verdict | SIGNOFF PASS | PASS | OPEN (IR drop only, `tool:`) | whole sign-off |
+| Setup at SS, 714 ps, 5% OCV, 21 ps | WNS >= 0 | +23.3 ps | +24.6 ps | whole sign-off |
+| Hold, worst corner, 8 ps | WNS >= 0 | +11.7 ps (FF) | +0.8 ps (SS), +2.0 ps (FF) | whole sign-off |
+| Scan shift at 200 MHz | met | +1,753 ps setup | +1,981 ps setup | whole sign-off |
+| Clock slew at TT | at most 60 ps | 33.2 ps | 28.7 ps | whole sign-off |
+| Port skew of clk at SS | at most 35.7 ps | 7.0 ps | 24.2 ps | whole sign-off |
+| Flat timing across both levels, SS and FF, func and shift | no failing end in or across the slices | | none; across the slice pins at least +102.1 ps setup and +45.2 ps hold (the top's own port paths, judged by its sign-off, read down to -8.9 ps against the flat reference) | `make flat-timing` (`runs/flat_timing.rst`) |
+| Static IR drop | slice 1.0%, top 1.5%, both levels together 2.5% | 0.81% VDD, 0.63% VSS | sign-off 4.46% VDD, 3.07% VSS (open, point load); at most 1.02% with the load spread | whole sign-off; `make top-ir-spread` (see below) |
+| DRC | clean | pass (52 windows, and 52 more with `--seed 2`) | pass (311 of 1,554 windows) | whole sign-off |
+| Interconnect rules of the flow's deck over every shape | no M4.S.2 marker | none in M2 to M9 and V2 to V9; V1 unfinished after 50 minutes | none in M2 to M9 and V2 to V9; V1 unfinished after 30 minutes | `make slice-drc-full`, `make top-drc-full` (`runs/slice_pdn_bank_vias.rst`) |
+| LVS | clean | pass | pass | whole sign-off |
 | Router violations | 0 | 0 | 0 | flow reports |
-| Equivalence of the routed netlist with the RTL | proved | proved | sign-off passes; the own check is undecided | whole sign-off; `make slice-equiv`, `make top-equiv` |
+| Equivalence of the routed netlist with the RTL | proved | proved | proved | whole sign-off; `make slice-equiv`, `make top-equiv` (`runs/top_equiv.rst`) |
 | Clock-domain crossings | every crossing listed and structured | pass | pass (447 crossings listed) | whole sign-off |
 | Slice utilization, routed | 63% | 63.0% | | floorplan check on the routed DEF |
 | Channel between slices | at most 12 um | | 10.03 um | `make top-check` |
-| SLVT share | at most 32% | 10.2% | 6.0% | `scripts/slvt_share.py` on the final DEF |
+| SLVT share | at most 32% | 10.2% | 6.7% | `scripts/slvt_share.py` on the final DEF |
 | Velocity latency | at most 15 cycles | | 15 cycles | `make latency` |
 | Cycles per region block and slice | at most 27,033 | | 24,616 | testbench run `workload` |
 | Frame bus | exactly 3 cycles, exit below entry | | 3 cycles; pins aligned | every testbench run; `make top-check` |
-| Scan chains shifted through | every chain | 4 of 4 | 8 of 8 | `make scan-shift` (`runs/scan_shift.rst`) |
-| Control outputs known after reset, four states | all | 4 of 4 | 5 of 5 | `make reset-xcheck` (`runs/reset_xcheck.rst`) |
-| Mutants caught | 26 of 30 and 14 of 20 | 25 of 30 (miss), 20 of 20 | 26 of 30, 17 of 20 | whole sign-off |
+| Scan chains shifted through | every chain | 4 of 4 | 8 of 8 | `make scan-shift` |
+| Control outputs known after reset, four states | all | 4 of 4 | 5 of 5 | `make reset-xcheck` |
+| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30, 20 of 20 | 26 of 30, 17 of 20 | whole sign-off (`runs/slice_mutants_gating.rst`) |
 | Coverage, lines and branches | 90% | 100%, 100% | 99.5%, 99.4% | whole sign-off, and in CI |
-| Power at TT, sustained workload | | 219.8 mW | 913.2 mW for the block with its four slices | whole sign-off (estimate) |
+| Power at TT, sustained workload | | 219.8 mW | 913.5 mW for the block with its four slices | whole sign-off (estimate) |
 
-The top's static drop is an item where the sign-off command cannot serve
-this design, and its row in `signoff/pending` starts with `tool:`. Sign-off
-sinks each slice's whole load (218.7 mW) at the middles of the slice's 29 M6
-pin straps, which cross the slice, so the top's grid delivers 312 mA per
-slice on one line and the slice pins read 4.46%. The slice's cells draw along
-the whole length of those straps. `make top-ir-spread` stands in: OpenROAD's
-drop analysis of the routed top with the straps of the slice abstract cut
-into 29 pieces, every instance at the power of the top's sign-off run and the
-supply at the same bump points. It reads at most 1.04% (VSS, north strip)
-and 0.30% / 0.33% at the slice pins (`runs/top_ir_spread.rst`). The bumps
-are 16 um pads at a pitch of 27.0 um both ways, in columns that alternate VDD
-and VSS, 104 on VDD and 91 on VSS.
+The top's static drop is the one item where the sign-off command cannot
+serve this design, and its rows in `signoff/pending` start with `tool:`.
+Sign-off sinks each slice's whole load (218.7 mW) at the middles of the
+slice's 29 M6 pin straps, which cross the slice, so the top's grid delivers
+312 mA per slice on one line and the slice pins read 4.46% on VDD and 3.07% on
+VSS. The slice's cells draw along the whole length of those straps. `make
+top-ir-spread` stands in: OpenROAD's drop analysis of the routed top with the
+straps of the slice abstract cut into 29 pieces, every instance at the power
+of the top's sign-off run and the supply at the same bump points
+(`runs/top_ir_spread.rst`). It reads at most 1.02% (VSS, north strip) and 0.30% / 0.33% at the slice pins. The bumps are 16 um pads at a
+pitch of 27.0 um both ways, in columns that alternate VDD and VSS, 104 on VDD
+and 91 on VSS.
+
+The slice's own drop and the top's add up within 2.5% on each rail: at a slice's cells 0.30% + 0.81% = 1.11% on VDD and 0.33% + 0.63% = 0.96% on VSS, and the top's worst area added to the slice's worst gives 1.60% on VDD and 1.65% on VSS (whole slice run and `make top-ir-spread`, both on commit f20406c).
+
+## Open items
+
+| Item | Figure | Cause | Stand-in or next step |
+|---|---|---|---|
+| Top static IR drop (`tool:`) | 4.46% VDD, 3.07% VSS at the slice pins (limit 1.5%) | sign-off sinks each slice's load at the middles of its M6 pin straps | `make top-ir-spread`: at most 1.02%, 0.30% / 0.33% at the slice pins |
+| Slice mutants at a release | the top testbench alone catches 24 of 30 (80%, release bar 85%) | the slice's clock gating and accumulator writes are checked only by the slice testbench, an extra bench, and sign-off refuses a main bench that reaches inside the design (`runs/slice_mutants_gating.rst`) | the whole run counts both benches: 28 of 30 |
+| Slice port budgets in the flat design | 23 pin bits below the slice's own slack, every one still positive (at least +45.4 ps hold, +102.1 ps setup) | the flat design derates the top's part of the tree; one scan output ends in a falling-edge lockup latch | `make port-budgets`, `doc/integration.rst` |
+| Top hold margin | +0.8 ps at SS, +2.0 ps at FF on `s_axis_tdata[69]` | the routed repair keeps 2 ps on its own extraction, which reads this input about 6 ps better than sign-off | passes; no ECO was needed |
+| Whole-layout DRC | device layers, V0 and M1 not run over every shape, V1 unfinished | the deck's device-layer and V1 rules run for an hour or more on a whole layout | sign-off's sampled windows (52 + 52 for the slice, 311 for the top) |
+
+Release 1.0 has not been made. The hand-off views are built by `make handoff`
+from the layouts above, and the integration notes (`doc/integration.rst`) give
+the pin map, clock latency, port budgets, supply and what is an estimate.
 
 ## Sizing
 
@@ -98,14 +118,17 @@ from outside the repository but the ASAP7 kit in `$FLOW_HOME/platforms/asap7`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model checks, source, testbench, coverage and mutant checks of both levels, the flow of both levels through detailed routing with its gate on slack and router violations, floorplan, SLVT, equivalence and early sign-off checks, the scan shift and reset simulations of both netlists, and the velocity-latency test |
-| `make signoff` | both levels from a clean build to GDS, their whole sign-off runs, flat timing, the own checks and the hand-off views; it runs outside CI |
+| `make signoff` | both levels from a clean build to GDS, their whole sign-off runs, flat timing, the own checks, the spread drop check and the hand-off views; it runs outside CI, and `SIGNOFF_FLAGS=--record` records both runs |
 | `make bench` | the ten top testbench runs |
 | `make slice-final`, `make top-final` | each level's flow through detailed routing |
 | `make slice-gds`, `make top-gds` | the GDS of each level |
-| `make handoff` | GDS, the slice's LEF and Liberty at SS, TT and FF, and each level's netlist, SPEF and SDC in `build/handoff` |
+| `make handoff` | for each level the GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and SDC by mode, with a manifest, in `build/handoff`; it runs `make liberty-check`, which compares the top's Liberty with static timing of the routed top |
+| `make integration` | the generated tables of `doc/integration.rst` (pin map, clock figures, slice port budgets in all four placements) and `make picture` |
 | `make flat-timing` | both levels timed as one design |
 | `make scan-shift`, `make reset-xcheck` | the netlist simulations, with `-selftest` targets on bad inputs |
 | `make top-ir-spread` | the top's static drop with each slice's load spread over its pins |
+| `make top-equiv`, `make top-equiv-check` | the equivalence proof of the routed top, and the same proof of a netlist with one gate changed, which must be refuted |
+| `make slice-drc-full`, `make top-drc-full` | the flow's KLayout deck, section by section from M2 to V9, over every shape of a level's GDS (a diagnostic; most sections take minutes, V1 over an hour) |
 | `make slice-check`, `make top-check` | floorplan and scan checks of a placed level |
 | `make cases` | regenerate the test cases from the reference model |
 
