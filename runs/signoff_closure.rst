@@ -105,6 +105,11 @@ Own checks of the same build:
    * - ``make handoff``
      - pass after commit 4eac240, 25 files and a manifest
 
+CI (``.ci/run`` with an empty HOME) on a clean checkout of commit b5cde99,
+which holds these records and the same flow, passed in 1,034 s, and its
+builds of both levels gave DEF files byte-identical to the ones signed off
+here, since each level's stages now run on a fixed thread count.
+
 Open: the top's static drop, where sign-off sinks each slice's load at the
 middles of its pin straps (the two ``tool:`` rows of ``signoff/pending``).
 The top's worst hold, +0.8 ps at SS on the ingest input ``s_axis_tdata[69]``,
