@@ -78,10 +78,10 @@ interconnect section of the closing layouts by ``make slice-drc-full`` and
      - 0 / 90
    * - ``make slice-drc-full``, M4.S.2
      - not run
-     - no marker in 16 sections; V1 unfinished after 50 min
+     - no marker in 16 sections; V1 stopped unfinished after 2.4 h
    * - ``make top-drc-full``, M4.S.2
      - not run
-     - no marker in 16 sections; V1 unfinished after 30 min
+     - no marker in 16 sections; V1 stopped unfinished after 1.9 h
 
 The 20 fewer M4.S.3 markers are the same ten vias' pads against the wires on
 the adjacent tracks. The remaining markers of the interconnect sections are
@@ -90,7 +90,7 @@ the via alignment rules), which sign-off counts and does not judge.
 
 Not checked: the device layers, V0 and M1 over the whole layout, which the
 full deck had not passed after 45 minutes on the slice, and the V1 section,
-whose enclosure rules on the cells' M1 had not finished after 50 minutes on
-the slice and 30 on the top when this record was written. They stay with
+whose enclosure rules on the cells' M1 had not finished after 2.4 hours on
+the slice and 1.9 hours on the top, when they were stopped. They stay with
 sign-off's sampled windows. The section runs took 45 to 430 s each on the
 slice and 100 to 1,170 s on the top.

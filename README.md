@@ -37,8 +37,8 @@ Every figure below comes from the layouts of commit f20406c (RTL freeze
 eca9945), built and signed off by one `make signoff SIGNOFF_FLAGS=--record`
 from a clean checkout; its run record is `runs/signoff_closure.rst`, and
 `runs/signoff.csv` holds the figures of both whole runs. CI builds the same
-layouts byte for byte (it passed in 1,034 s on commit b5cde99). "Whole sign-off" is
-that level's `signoff run`. Memory timing and power rest on typical-only SRAM
+layouts byte for byte (it passed in 1,034 s on commit b5cde99). "Whole
+sign-off" is that level's `signoff run`. Memory timing and power rest on typical-only SRAM
 views derated by 10%, so those figures are estimates.
 
 | Target | Limit | Slice | Top | Run |
@@ -52,7 +52,7 @@ views derated by 10%, so those figures are estimates.
 | Flat timing across both levels, SS and FF, func and shift | no failing end in or across the slices | | none; across the slice pins at least +102.1 ps setup and +45.2 ps hold (the top's own port paths, judged by its sign-off, read down to -8.9 ps against the flat reference) | `make flat-timing` (`runs/flat_timing.rst`) |
 | Static IR drop | slice 1.0%, top 1.5%, both levels together 2.5% | 0.81% VDD, 0.63% VSS | sign-off 4.46% VDD, 3.07% VSS (open, point load); at most 1.02% with the load spread | whole sign-off; `make top-ir-spread` (see below) |
 | DRC | clean | pass (52 windows, and 52 more with `--seed 2`) | pass (311 of 1,554 windows) | whole sign-off |
-| Interconnect rules of the flow's deck over every shape | no M4.S.2 marker | none in M2 to M9 and V2 to V9; V1 unfinished after 50 minutes | none in M2 to M9 and V2 to V9; V1 unfinished after 30 minutes | `make slice-drc-full`, `make top-drc-full` (`runs/slice_pdn_bank_vias.rst`) |
+| Interconnect rules of the flow's deck over every shape | no M4.S.2 marker | none in M2 to M9 and V2 to V9; V1 stopped unfinished after 2.4 hours | none in M2 to M9 and V2 to V9; V1 stopped unfinished after 1.9 hours | `make slice-drc-full`, `make top-drc-full` (`runs/slice_pdn_bank_vias.rst`) |
 | LVS | clean | pass | pass | whole sign-off |
 | Router violations | 0 | 0 | 0 | flow reports |
 | Equivalence of the routed netlist with the RTL | proved | proved | proved | whole sign-off; `make slice-equiv`, `make top-equiv` (`runs/top_equiv.rst`) |
@@ -69,20 +69,24 @@ views derated by 10%, so those figures are estimates.
 | Coverage, lines and branches | 90% | 100%, 100% | 99.5%, 99.4% | whole sign-off, and in CI |
 | Power at TT, sustained workload | | 219.8 mW | 913.5 mW for the block with its four slices | whole sign-off (estimate) |
 
-The top's static drop is the one item where the sign-off command cannot
-serve this design, and its rows in `signoff/pending` start with `tool:`.
-Sign-off sinks each slice's whole load (218.7 mW) at the middles of the
-slice's 29 M6 pin straps, which cross the slice, so the top's grid delivers
-312 mA per slice on one line and the slice pins read 4.46% on VDD and 3.07% on
-VSS. The slice's cells draw along the whole length of those straps. `make
-top-ir-spread` stands in: OpenROAD's drop analysis of the routed top with the
-straps of the slice abstract cut into 29 pieces, every instance at the power
-of the top's sign-off run and the supply at the same bump points
-(`runs/top_ir_spread.rst`). It reads at most 1.02% (VSS, north strip) and 0.30% / 0.33% at the slice pins. The bumps are 16 um pads at a
-pitch of 27.0 um both ways, in columns that alternate VDD and VSS, 104 on VDD
-and 91 on VSS.
+The top's static drop is the one item where the sign-off command cannot serve
+this design, and its rows in `signoff/pending` start with `tool:`. Sign-off
+sinks each slice's whole load (218.7 mW) at the middles of the slice's 29 M6
+pin straps, which cross the slice, so the top's grid delivers 312 mA per slice
+on one line and the slice pins read 4.46% on VDD and 3.07% on VSS. The slice's
+cells draw along the whole length of those straps. `make top-ir-spread` stands
+in: OpenROAD's drop analysis of the routed top with the straps of the slice
+abstract cut into 29 pieces, every instance at the power of the top's sign-off
+run and the supply at the same bump points (`runs/top_ir_spread.rst`). It
+reads at most 1.02% (VSS, north strip) and 0.30% / 0.33% at the slice pins.
+The bumps are 16 um pads at a pitch of 27.0 um both ways, in columns that
+alternate VDD and VSS, 104 on VDD and 91 on VSS.
 
-The slice's own drop and the top's add up within 2.5% on each rail: at a slice's cells 0.30% + 0.81% = 1.11% on VDD and 0.33% + 0.63% = 0.96% on VSS, and the top's worst area added to the slice's worst gives 1.60% on VDD and 1.65% on VSS (whole slice run and `make top-ir-spread`, both on commit f20406c).
+The slice's own drop and the top's add up within 2.5% on each rail: at a
+slice's cells 0.30% + 0.81% = 1.11% on VDD and 0.33% + 0.63% = 0.96% on VSS,
+and the top's worst area added to the slice's worst gives 1.60% on VDD and
+1.65% on VSS (whole slice run and `make top-ir-spread`, both on commit
+f20406c).
 
 ## Open items
 
@@ -91,11 +95,16 @@ The slice's own drop and the top's add up within 2.5% on each rail: at a slice's
 | Top static IR drop (`tool:`) | 4.46% VDD, 3.07% VSS at the slice pins (limit 1.5%) | sign-off sinks each slice's load at the middles of its M6 pin straps | `make top-ir-spread`: at most 1.02%, 0.30% / 0.33% at the slice pins |
 | Slice mutants at a release | the top testbench alone catches 24 of 30 (80%, release bar 85%) | the slice's clock gating and accumulator writes are checked only by the slice testbench, an extra bench, and sign-off refuses a main bench that reaches inside the design (`runs/slice_mutants_gating.rst`) | the whole run counts both benches: 28 of 30 |
 | Slice port budgets in the flat design | 23 pin bits below the slice's own slack, every one still positive (at least +45.4 ps hold, +102.1 ps setup) | the flat design derates the top's part of the tree; one scan output ends in a falling-edge lockup latch | `make port-budgets`, `doc/integration.rst` |
+| Top's port paths in flat timing | 43 frame-bus outputs to -8.9 ps setup, 91 inputs to -2.3 ps hold | the flat run counts the port budgets from the mean arrival of all registers, the slices' too, 37 ps earlier than the top's own | judged by the top's own sign-off, which passes them (+47.6 ps output setup, +2.0 ps hold at FF) |
 | Top hold margin | +0.8 ps at SS, +2.0 ps at FF on `s_axis_tdata[69]` | the routed repair keeps 2 ps on its own extraction, which reads this input about 6 ps better than sign-off | passes; no ECO was needed |
 | Whole-layout DRC | device layers, V0 and M1 not run over every shape, V1 unfinished | the deck's device-layer and V1 rules run for an hour or more on a whole layout | sign-off's sampled windows (52 + 52 for the slice, 311 for the top) |
 
-Release 1.0 has not been made. The hand-off views are built by `make handoff`
-from the layouts above, and the integration notes (`doc/integration.rst`) give
+Release 1.0 is commit b5cde99, whose flow and layouts are those above (later
+commits change records and documents only). Sign-off's release bars refuse
+it at both levels (`runs/release_1_0.rst`): the slice on its mutant score by
+the top testbench alone (80%, at least 85%), and the top on the `tool:` IR
+item, which a release cannot leave open, and on the slice's release verdict.
+The hand-off views are built by `make handoff` from the layouts above, and the integration notes (`doc/integration.rst`) give
 the pin map, clock latency, port budgets, supply and what is an estimate.
 
 ## Sizing
@@ -129,7 +138,7 @@ from outside the repository but the ASAP7 kit in `$FLOW_HOME/platforms/asap7`.
 | `make scan-shift`, `make reset-xcheck` | the netlist simulations, with `-selftest` targets on bad inputs |
 | `make top-ir-spread` | the top's static drop with each slice's load spread over its pins |
 | `make top-equiv`, `make top-equiv-check` | the equivalence proof of the routed top, and the same proof of a netlist with one gate changed, which must be refuted |
-| `make slice-drc-full`, `make top-drc-full` | the flow's KLayout deck, section by section from M2 to V9, over every shape of a level's GDS (a diagnostic; most sections take minutes, V1 over an hour) |
+| `make slice-drc-full`, `make top-drc-full` | the flow's KLayout deck, section by section from M2 to V9, over every shape of a level's GDS (a diagnostic; most sections take minutes, V1 over two hours) |
 | `make slice-check`, `make top-check` | floorplan and scan checks of a placed level |
 | `make cases` | regenerate the test cases from the reference model |
 
