@@ -12,7 +12,9 @@ runs took 38 and 61 minutes and recorded their figures in
 
 The last step, ``make handoff``, stopped on a folder that its abstract rule
 had not made (commit 4eac240 mends it); ``make handoff`` then passed in the
-same build, its Liberty check within 0.71 ps at SS, 0.68 ps at TT.
+same build, its Liberty check within 0.71 ps at SS, 0.68 ps at TT. From an
+empty build folder on a clean checkout of commit 40b8672, ``make handoff``
+built both levels and all 25 files with their manifest in 394 s.
 
 .. code-block:: text
 
