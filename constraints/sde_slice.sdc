@@ -42,7 +42,12 @@ if {$mode eq "func"} {
 }
 
 # drivers and loads as the top sees the slice pins
-set data_inputs [get_ports {ld_data* ld_region* ld_gen ld_last ld_valid pipe_hold scan_in*}]
+set loader_inputs [get_ports {ld_data* ld_region* ld_gen ld_last ld_valid}]
+set hold_input [get_ports pipe_hold]
+set link_outputs [get_ports {sp0_* sp1_* ld_free}]
+set status_output [get_ports sts_busy]
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
 set reset_ports [get_ports rst_n]
 set test_ports [get_ports {scan_en test_mode}]
 if {![info exists ::timing_view] || !$::timing_view} {
@@ -50,13 +55,29 @@ if {![info exists ::timing_view] || !$::timing_view} {
 }
 set_load 4 [all_outputs]
 
-# port budgets: inputs arrive at 60% of the period, and outputs must leave by 40% of it
+# port budgets from the worst of the four placements
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max [expr {0.6 * $period}] $data_inputs
-set_input_delay {*}$outside -min 0 $data_inputs
-set_output_delay {*}$outside -max [expr {0.6 * $period}] [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+
+# loader, pipe_hold and scan inputs
+set_input_delay {*}$outside -max [expr {0.6 * $period}] [concat $loader_inputs $hold_input $scan_inputs]
+set_input_delay {*}$outside -min 0 [concat $loader_inputs $hold_input $scan_inputs]
+
+# Spectrum links and credits must hold 22 ps past the clock, because the top's
+# registers that capture them may be clocked up to 10 ps after the slice's, and
+# the top's own clock branches below their last shared buffer take about 12 ps
+# of derate on hold at FF.
+set_output_delay {*}$outside -max [expr {0.6 * $period}] $link_outputs
+set_output_delay {*}$outside -min -22 $link_outputs
+
+# status into the top's synchroniser
+set_output_delay {*}$outside -max [expr {0.6 * $period}] $status_output
+set_output_delay {*}$outside -min 0 $status_output
+
+# A scan output ends in the top's falling-edge lockup latch, so the top keeps
+# half a period and 118 ps for its wire and the latch. It holds as the links do.
+set_output_delay {*}$outside -max [expr {max(0.5 * $period + 118, 0.6 * $period)}] $scan_outputs
+set_output_delay {*}$outside -min -22 $scan_outputs
 
 # asynchronous reset
 # rst_n asserts asynchronously into the reset synchroniser and has no clock of its own, so it

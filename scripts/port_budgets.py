@@ -118,7 +118,14 @@ def budget_text(entry, period, port):
             if len(values) != 1:
                 fail(f"{port}: the bits of the bus have different budgets {sorted(values)}")
             outside = next(iter(values))
-            return f"{outside:.1f} / {period - outside:.1f}"
+            text = f"{outside:.1f} / {period - outside:.1f}"
+            minimums = entry.get(f"{direction} min", {0.0})
+            if len(minimums) != 1:
+                fail(f"{port}: the bits of the bus have different minimum delays {sorted(minimums)}")
+            minimum = next(iter(minimums))
+            if minimum != 0.0:
+                text += f", min {minimum:.1f}"
+            return text
     if "clock" in entry:
         return "clock"
     if "case" in entry:
@@ -228,7 +235,7 @@ def main():
          "Slice alone, func: setup / hold", "Slice alone, shift: setup / hold"],
         rows, "Slice port budgets and the slice's own slack"))
     text.append("")
-    text.append("Every minimum input and output delay is "
+    text.append("A minimum delay is 0.0 ps where the budget gives none. The minimum delays in use are "
                 + ", ".join(f"{value:.1f}" for value in sorted(minimums)) + " ps.")
     for mode in MODES:
         rows = []

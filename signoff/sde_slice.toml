@@ -15,8 +15,66 @@ sdc = ["constraints/sde_slice.sdc"]
 name = "shift"
 sdc = ["constraints/sde_slice.sdc"]
 
-# Port budgets of the slice: inputs arrive 60% of the period after the clock, and outputs
-# must leave within 40% of it, in every mode.
+# Port budgets of the slice, by interface, from the worst of its four placements
+# (doc/integration.rst, Slice port budgets). The first entry that names a port binds it.
+
+# Spectrum links and credits must hold 22 ps past the clock for the top's capture.
+[[timing.port]]
+name = "sp*"
+modes = ["func"]
+output_ns = [-0.022, 0.4284]
+
+[[timing.port]]
+name = "sp*"
+modes = ["shift"]
+output_ns = [-0.022, 3.0]
+
+[[timing.port]]
+name = "ld_free"
+modes = ["func"]
+output_ns = [-0.022, 0.4284]
+
+[[timing.port]]
+name = "ld_free"
+modes = ["shift"]
+output_ns = [-0.022, 3.0]
+
+# Scan outputs leave the top half a period and 118 ps for its lockup latch, and
+# hold as the links do.
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [-0.022, 0.475]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [-0.022, 3.0]
+
+# Loader, pipe_hold and scan inputs arrive 60% of the period after the clock and
+# may change from it on.
+[[timing.port]]
+name = "ld_*"
+modes = ["func", "shift"]
+input_pct = [0, 60]
+
+[[timing.port]]
+name = "pipe_hold"
+modes = ["func", "shift"]
+input_pct = [0, 60]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "shift"]
+input_pct = [0, 60]
+
+# The status output leaves within 40% of the period into the top's synchroniser.
+[[timing.port]]
+name = "sts_busy"
+modes = ["func", "shift"]
+output_pct = [0, 60]
+
+# drivers and loads of every port
 [[timing.port]]
 name = "*"
 input_pct = [0, 60]
