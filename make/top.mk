@@ -105,8 +105,9 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(TOP_SLICE_GDS) scripts/merge_bl
 	  echo "GDS took $$(( $$(date +%s) - start )) s"; grep -E "ERROR|WARNING|^merge" $(TOP_DIR)/logs/6_gds.log | sort | uniq -c; exit $$status
 
 # Flat timing: both levels' final netlists, the slice's parasitics once for each of its
-# placements, at the slow and fast corners, in both sign-off modes. It fails on a
-# failing end inside a slice or on a path across a slice's pins.
+# placements, each mode and corner in a session of its own, with the port budgets counted
+# from the registers that the top alone counts them from. It fails on any failing end, and
+# where a slice's registers lie more than FLAT_CLOCK_OFFSET_LIMIT ps from the top's at SS.
 FLAT_DIR := $(TOP_DIR)/flat
 FLAT_TOP_NETLIST ?= $(TOP_DIR)/6_final.v
 FLAT_TOP_SPEF ?= $(TOP_DIR)/6_final.spef
@@ -114,29 +115,43 @@ FLAT_SLICE_NETLIST ?= $(BUILD)/sde_slice/6_final.v
 FLAT_SLICE_SPEF ?= $(BUILD)/sde_slice/6_final.spef
 FLAT_MACROS := $(TOP_MACROS) $(SLICE_MACROS)
 FLAT_MODES := func shift
+FLAT_CLOCK_OFFSET_LIMIT := 10
+flat_corner_libs = $(call corner_libs,$(1)) $(foreach macro,$(FLAT_MACROS),$(LIB_DIR)/$(macro).lib)
+flat_view_libs = $(call corner_libs,$(1)) $(foreach macro,$(TOP_MACROS),$(LIB_DIR)/$(macro).lib) $(BUILD)/sde_slice/views/sde_slice_$(1).lib
 
-flat-timing flat-timing-check: export SLOW_LIB_FILES := $(STD_LIB_FILES) $(foreach macro,$(FLAT_MACROS),$(LIB_DIR)/$(macro).lib)
-flat-timing flat-timing-check: export FAST_LIB_FILES := $(call corner_libs,FF) $(foreach macro,$(FLAT_MACROS),$(LIB_DIR)/$(macro).lib)
 flat-timing flat-timing-check: export SDC_FILE := $(TOP_SDC)
 flat-timing flat-timing-check: export FLAT_TOP_NETLIST := $(FLAT_TOP_NETLIST)
 flat-timing flat-timing-check: export FLAT_TOP_SPEF := $(FLAT_TOP_SPEF)
 flat-timing flat-timing-check: export FLAT_SLICE_NETLIST := $(FLAT_SLICE_NETLIST)
 flat-timing flat-timing-check: export FLAT_SLICE_SPEF := $(FLAT_SLICE_SPEF)
+flat-timing flat-timing-check: export FLAT_CLOCK_OFFSET_LIMIT := $(FLAT_CLOCK_OFFSET_LIMIT)
 
-flat-timing: $(TOP_DIR)/6_final.odb
-	@mkdir -p $(FLAT_DIR)
-	@failed=0; for mode in $(FLAT_MODES); do \
-	  echo "flat timing in $$mode mode, log in $(FLAT_DIR)/$$mode.log"; start=$$(date +%s); \
-	  SIGNOFF_MODE=$$mode FLAT_REPORT=$(FLAT_DIR)/$$mode.rpt $(call run_pnr,scripts/flat_timing.tcl,$(FLAT_DIR)/$$mode.log) || failed=1; \
-	  grep -E "^flat " $(FLAT_DIR)/$$mode.log; echo "flat timing in $$mode mode took $$(( $$(date +%s) - start )) s"; \
-	done; exit $$failed
+# one mode at one corner: $(call flat_session,MODE,CORNER,SS_OR_FF,NAME,EXTRA)
+define flat_session
+echo "flat timing in $(1) mode at $(2), log in $(FLAT_DIR)/$(4).log"; start=$$(date +%s); \
+  SIGNOFF_MODE=$(1) FLAT_CORNER=$(2) FLAT_REFERENCE=$(FLAT_DIR)/$(4).reference \
+  FLAT_REFERENCE_LIB_FILES="$(call flat_view_libs,$(3))" \
+  $(call run_pnr,scripts/flat_reference.tcl,$(FLAT_DIR)/$(4)_reference.log) || { grep -E "^flat-reference" $(FLAT_DIR)/$(4)_reference.log; false; } && \
+  grep -E "^flat-reference: (clk|pclk)" $(FLAT_DIR)/$(4)_reference.log && \
+  $(5) SIGNOFF_MODE=$(1) FLAT_CORNER=$(2) FLAT_REFERENCE=$(FLAT_DIR)/$(4).reference FLAT_REPORT=$(FLAT_DIR)/$(4).rpt \
+  FLAT_LIB_FILES="$(call flat_corner_libs,$(3))" $(call run_pnr,scripts/flat_timing.tcl,$(FLAT_DIR)/$(4).log); status=$$?; \
+  grep -E "^flat " $(FLAT_DIR)/$(4).log; echo "flat timing in $(1) mode at $(2) took $$(( $$(date +%s) - start )) s"; (exit $$status)
+endef
 
-# The same in func mode with the core clock tightened by 300 ps, which must fail.
-flat-timing-check: $(TOP_DIR)/6_final.odb
+flat-timing: $(TOP_DIR)/6_final.odb $(BUILD)/sde_slice/views/sde_slice_SS.lib $(BUILD)/sde_slice/views/sde_slice_FF.lib
 	@mkdir -p $(FLAT_DIR)
-	@echo "flat timing check: func mode with 300 ps more setup uncertainty, log in $(FLAT_DIR)/check.log"
-	@if SIGNOFF_MODE=func FLAT_EXTRA_UNCERTAINTY=300 FLAT_REPORT=$(FLAT_DIR)/check.rpt \
-	  $(call run_pnr,scripts/flat_timing.tcl,$(FLAT_DIR)/check.log); then \
+	@failed=0; \
+	$(call flat_session,func,slow,SS,func_slow) || failed=1; \
+	$(call flat_session,func,fast,FF,func_fast) || failed=1; \
+	$(call flat_session,shift,slow,SS,shift_slow) || failed=1; \
+	$(call flat_session,shift,fast,FF,shift_fast) || failed=1; \
+	if [ $$failed = 1 ]; then echo "flat timing: FAIL"; exit 1; fi; echo "flat timing: PASS in every mode at both corners"
+
+# The same in func mode at SS with the core clock tightened by 300 ps, which must fail.
+flat-timing-check: $(TOP_DIR)/6_final.odb $(BUILD)/sde_slice/views/sde_slice_SS.lib
+	@mkdir -p $(FLAT_DIR)
+	@echo "flat timing check: func mode with 300 ps more setup uncertainty"
+	@if $(call flat_session,func,slow,SS,check,FLAT_EXTRA_UNCERTAINTY=300); then \
 	  echo "flat timing check: FAIL, the tightened clock passed"; exit 1; fi; \
 	grep -E "^flat: FAIL|slow setup: +(across|inside|top)" $(FLAT_DIR)/check.log; echo "flat timing check: PASS, the tightened clock failed"
 
