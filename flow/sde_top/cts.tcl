@@ -105,36 +105,61 @@ dict for {name net} $trackers {
 }
 global_connect
 
-# Clock the first and last stations' flops one level of the tree early. The
-# first station's data comes from the frame-bus inputs at the registers' mean
-# clock arrival, and with no shared clock path to credit, each input needed some
-# 60 ps of hold delay at FF, which the slow corner then pays three times over
-# against its setup budget. The last station's branch crosses the south slice on
-# one 155 um M7 wire that no repeater can break, and its flops, which drive the
-# frame-bus outputs, came 38 ps after the port registers' mean at SS, over the
-# 35.7 ps that sign-off allows.
+# time the tree
+read_tree_constraints
+estimate_parasitics -placement
+
+# mean arrival at the top's core registers
+proc register_mean {pattern} {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+    if {![string match $pattern [get_full_name $pin]]} continue
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+set ::register_mean [register_mean *]
+puts [format "tree: core registers' mean arrival %.1f ps at the slow corner" $::register_mean]
+
+# Clock the first and last stations' flops early, one level of the tree up at
+# a time, until their mean lies the station lead before the registers' mean.
+# The first station's data comes from the frame-bus inputs at the registers'
+# mean clock arrival, and with no shared clock path to credit,
+# each input needed some 60 ps of hold delay at FF, which the slow corner then
+# pays three times over against its setup budget. The last station's branch
+# crosses the south slice on one 155 um M7 wire that no repeater can break, and
+# its flops, which drive the frame-bus outputs, came 38 ps after the port
+# registers' mean at SS, over the 35.7 ps that sign-off allows.
 foreach station {u_fbus_st1 u_fbus_st3} {
-  set station_leaves {}
-  foreach inst [$block getInsts] {
-    if {[string match $station.* [$inst getName]] && [[$inst getMaster] isSequential]} {
-      set leaf_net [[$inst findITerm CLK] getNet]
-      foreach iterm [$leaf_net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          dict set station_leaves [[$iterm getInst] getName] [$iterm getInst]
+  for {set level 0} {$level <= 3} {incr level} {
+    set offset [expr {[register_mean $station.*] - $::register_mean}]
+    puts [format "tree: %s flops at %+.1f ps from the mean, %d levels up" $station $offset $level]
+    if {($level > 0 && $offset <= -$station_clock_lead) || $level == 3} break
+    set station_leaves {}
+    foreach inst [$block getInsts] {
+      if {[string match $station.* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        set leaf_net [[$inst findITerm CLK] getNet]
+        foreach iterm [$leaf_net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            dict set station_leaves [[$iterm getInst] getName] [$iterm getInst]
+          }
         }
       }
     }
-  }
-  dict for {name leaf} $station_leaves {
-    set input [$leaf findITerm A]
-    foreach iterm [[$input getNet] getITerms] {
-      if {[$iterm isOutputSignal] && [bus_repeater [$iterm getInst]]} {
-        $input connect [[[$iterm getInst] findITerm A] getNet]
+    dict for {name leaf} $station_leaves {
+      set input [$leaf findITerm A]
+      foreach iterm [[$input getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [bus_repeater [$iterm getInst]]} {
+          $input connect [[[$iterm getInst] findITerm A] getNet]
+        }
       }
     }
+    estimate_parasitics -placement
   }
-  puts "tree: [dict size $station_leaves] leaves of $station moved one level up"
 }
+set ::register_mean [register_mean *]
+puts [format "tree: core registers' mean arrival %.1f ps with the stations moved" $::register_mean]
 
 # Keep the stations' flops, bus drivers and port buffers where they stand from
 # here on, because the three cycles of the frame bus rest on their strips and
@@ -143,10 +168,6 @@ foreach inst $stations {
   $inst setPlacementStatus FIRM
 }
 puts "tree: [llength $stations] station cells held in place"
-
-# time the tree
-read_tree_constraints
-estimate_parasitics -placement
 
 # Take the insertion delay of the slice from its slow view, at the slew that
 # its clock pin will see.
@@ -171,20 +192,58 @@ proc slice_insertion_delay {slew} {
   return [expr {[lindex $values [expr {$i - 1}]] + $fraction * ([lindex $values $i] - [lindex $values [expr {$i - 1}]])}]
 }
 
-# Compare the slices' registers, by their pins and the insertion delay of the
-# slow view, with the mean arrival at the top's core registers.
-set arrivals {}
-foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
-  if {[get_property [get_cells -of_objects $pin] is_macro]} continue
-  lappend arrivals [get_property $pin arrival_max_rise]
-}
-set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-puts [format "tree: %d core registers, mean arrival %.1f ps at the slow corner" [llength $arrivals] $register_mean]
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $slice_master" *] -filter "name == clk"] {
+# Offset of a slice's registers from that mean, by its pin and the insertion
+# delay of its slow view at the pin's slew.
+proc slice_offset {pin} {
   set arrival [get_property $pin arrival_max_rise]
   set insertion [slice_insertion_delay [get_property $pin slew_max_rise]]
-  puts [format "tree: %s at %.1f ps, its registers %.1f ps later, at %+.1f ps from the mean" [get_full_name $pin] $arrival $insertion [expr {$arrival + $insertion - $register_mean}]]
+  return [expr {$arrival + $insertion - $::register_mean}]
 }
+
+# Delay each slice's clock pin by a buffer, where one brings its registers
+# nearer the target offset. The tree builder hangs the slices three buffers
+# from the root, which is as near as its buffer levels come to their insertion
+# delay, and the south pair's leaf drives a shorter wire, so they came about
+# 16 ps earlier than the north pair and both early. Each candidate cell is
+# tried in turn and the nearest kept.
+set block [ord::get_db_block]
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $slice_master" *] -filter "name == clk"] {
+  set slice [get_full_name [get_cells -of_objects $pin]]
+  set offset [slice_offset $pin]
+  set best [list [expr {abs($offset - $slice_clock_target)}] none $offset]
+  set name clkdelay_$slice
+  set leaf [[[$block findITerm [get_full_name $pin]] getNet] getName]
+  set leaf_driver [get_cells -of_objects [get_pins -of_objects [get_nets $leaf] -filter "direction == output"]]
+  lassign [[$block findInst [get_full_name $leaf_driver]] getLocation] x y
+  insert_buffer -load_pins $pin -buffer_cell [lindex $slice_delay_cells 0] -buffer_name $name -net_name clknet_$name \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  foreach cell $slice_delay_cells {
+    replace_cell [get_full_name $buffer] $cell
+    estimate_parasitics -placement
+    set delayed [slice_offset $pin]
+    if {abs($delayed - $slice_clock_target) < [lindex $best 0]} {
+      set best [list [expr {abs($delayed - $slice_clock_target)}] $cell $delayed]
+    }
+  }
+  lassign $best distance cell delayed
+  if {$cell eq "none"} {
+    set inst [$block findInst [get_full_name $buffer]]
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    [$block findITerm [get_full_name $pin]] connect $input_net
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    estimate_parasitics -placement
+  } else {
+    replace_cell [get_full_name $buffer] $cell
+    [$block findInst [get_full_name $buffer]] setDoNotTouch 1
+    estimate_parasitics -placement
+  }
+  puts [format "tree: %s registers at %+.1f ps from the mean, %+.1f ps behind %s (target %+.1f ps)" \
+    $slice $offset [slice_offset $pin] $cell $slice_clock_target]
+}
+
 report_clock_arrivals 4_1_tree
 report_stage_timing 4_1_tree
 save_stage 4_1_tree

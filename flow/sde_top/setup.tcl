@@ -75,6 +75,16 @@ set clock_wire_layer M5
 set clock_buffers {BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set hold_margin 5
+
+# Clock the first and last frame-bus stations at least 10 ps before the
+# registers' mean in the tree's placement estimate.
+set station_clock_lead 10.0
+
+# Aim each slice's registers 10 ps before the top's register mean in the tree's
+# placement estimate, because routing and extraction put the delayed slice pins
+# 8 to 13 ps later against the top's registers than the estimate does.
+set slice_clock_target -10.0
+set slice_delay_cells [concat {*}[lmap size {2 3 4 6f 8 12} { list BUFx${size}_ASAP7_75t_L BUFx${size}_ASAP7_75t_R }]]
 set global_route_hold_margin 0
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
