@@ -67,21 +67,52 @@ ci-netlist: ci-layout
 ci: ci-checks ci-function ci-layout ci-netlist latency
 	@echo "ci: all steps passed"
 
+# Hold slack of each level's layout timer against sign-off's, on the worst hold ends of
+# whole sign-off runs (func mode): make hold-gap HOLD_GAP_RUN=build/signoff
+HOLD_GAP_RUN ?= $(BUILD)/signoff
+HOLD_GAP_COUNT ?= 100
+.PHONY: hold-gap
+hold-gap: $(SLICE_DIR)/reports/hold_gap.txt $(TOP_DIR)/reports/hold_gap.txt
+
+$(SLICE_DIR)/reports/hold_gap.txt: export RESULTS_DIR := $(SLICE_DIR)
+$(SLICE_DIR)/reports/hold_gap.txt: export DONT_USE_CELLS := $(LAYOUT_DONT_USE)
+$(SLICE_DIR)/reports/hold_gap.txt: export SLOW_LIB_FILES := $(STD_LIB_FILES) $(foreach macro,$(SLICE_MACROS),$(LIB_DIR)/$(macro).lib)
+$(SLICE_DIR)/reports/hold_gap.txt: export FAST_LIB_FILES := $(call corner_libs,FF) $(foreach macro,$(SLICE_MACROS),$(LIB_DIR)/$(macro).lib)
+$(TOP_DIR)/reports/hold_gap.txt: export RESULTS_DIR := $(TOP_DIR)
+$(TOP_DIR)/reports/hold_gap.txt: export DONT_USE_CELLS := $(LAYOUT_DONT_USE)
+$(SLICE_DIR)/reports/hold_gap.txt $(TOP_DIR)/reports/hold_gap.txt: export GAP_STAGE := 6_final
+$(SLICE_DIR)/reports/hold_gap.txt $(TOP_DIR)/reports/hold_gap.txt: export GAP_COUNT := $(HOLD_GAP_COUNT)
+
+%/reports/hold_gap.txt: FORCE
+	@mkdir -p $(dir $@)
+	@level=$(notdir $*); echo "hold-gap: $$level against $(HOLD_GAP_RUN)/$$level"; \
+	  GAP_REPORT=$@ GAP_SLOW_TABLE=$(HOLD_GAP_RUN)/$$level/timing/func/SS/sta.tsv GAP_FAST_TABLE=$(HOLD_GAP_RUN)/$$level/timing/func/FF/sta.tsv \
+	  $(call run_pnr,scripts/hold_gap.tcl,$*/logs/hold_gap.log); status=$$?; grep -E "^hold-gap" $*/logs/hold_gap.log; exit $$status
+
 # Sign-off of both levels from a clean build, then the own scripts. This runs
 # outside CI because each whole run takes about half an hour. SIGNOFF_FLAGS passes
-# options such as --record to both runs.
+# options such as --record to both runs. The last lines give each level's verdict
+# as sign-off printed it and each script's result, and the design counts as signed
+# off only where every level says SIGNOFF PASS and every script passes.
 SIGNOFF_FLAGS ?=
+SIGNOFF_SCRIPTS := flat-timing port-budgets slice-check top-check latency scan-shift reset-xcheck top-ir-spread handoff
 .PHONY: signoff
 signoff:
 	$(MAKE) slice-handoff
 	$(MAKE) top-gds
-	@failed=""; \
-	  signoff run signoff/sde_slice.toml -j 8 $(SIGNOFF_FLAGS) || failed="$$failed sde_slice"; \
-	  signoff run signoff/sde_top.toml -j 8 $(SIGNOFF_FLAGS) || failed="$$failed sde_top"; \
-	  $(MAKE) flat-timing || failed="$$failed flat-timing"; \
-	  $(MAKE) slice-check top-check latency || failed="$$failed own-checks"; \
-	  $(MAKE) scan-shift reset-xcheck || failed="$$failed netlist-simulations"; \
-	  $(MAKE) top-ir-spread || failed="$$failed ir-spread"; \
-	  $(MAKE) handoff || failed="$$failed handoff"; \
-	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	  echo "signoff: every level and script passed"
+	@mkdir -p $(BUILD)/signoff_logs; summary=""; signed=yes; \
+	for level in sde_slice sde_top; do \
+	  signoff run signoff/$$level.toml -j 8 $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff_logs/$$level.log; \
+	  verdict=$$(grep -E "^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)" $(BUILD)/signoff_logs/$$level.log | tail -1); \
+	  [ -n "$$verdict" ] || verdict="no verdict (the run stopped)"; \
+	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) signed=no ;; esac; \
+	  summary="$$summary$$level: $$verdict\n"; \
+	done; \
+	for script in $(SIGNOFF_SCRIPTS); do \
+	  if $(MAKE) $$script > $(BUILD)/signoff_logs/$$script.log 2>&1; then result=pass; else result=FAIL; signed=no; fi; \
+	  tail -5 $(BUILD)/signoff_logs/$$script.log; \
+	  summary="$$summary$$script: $$result (log in $(BUILD)/signoff_logs/$$script.log)\n"; \
+	done; \
+	printf "$$summary" | sed 's/^/signoff: /'; \
+	if [ $$signed = yes ]; then echo "signoff: signed off, every level says SIGNOFF PASS and every script passed"; \
+	else echo "signoff: not signed off"; exit 1; fi
