@@ -277,6 +277,55 @@ def case_ties():
     return case
 
 
+def floor_near_decisions(blocks, margin):
+    """Return the floor at which the most finder decisions change when it moves by margin.
+
+    The candidates are percentiles of all summed powers. Returns (floor, decisions moved, decisions).
+    """
+    spectra = np.concatenate([model.block_spectra(*samples)[0].reshape(-1, model.POINTS) for samples in blocks])
+    best = None
+    for floor in sorted({int(np.percentile(spectra, q)) for q in range(5, 100, 5)}):
+        moved = 0
+        for spectrum in spectra:
+            decisions = {model.max_frequency(spectrum, int(floor * scale)) for scale in (1 - margin, 1, 1 + margin)}
+            moved += len(decisions) > 1
+        if best is None or moved > best[1]:
+            best = (floor, moved, len(spectra))
+    return best
+
+
+def case_weak_flow():
+    rng = np.random.default_rng(909)
+    frames = np.arange(model.FRAMES)
+    matrix = doppler_matrix()
+    blocks = []
+    for region in (30, 2090, 4150, 6120):
+        velocity_x = pulsatile(rng.uniform(-12, 12), rng.uniform(0, 4), rng.integers(1, 4), rng.uniform(0, 6))
+        velocity_z = pulsatile(rng.uniform(-8, 8), rng.uniform(0, 2), rng.integers(1, 4), rng.uniform(0, 6))
+        i_samples, q_samples = empty_block()
+        for pixel in range(model.PIXELS):
+            for angle in range(model.ANGLES):
+                frequency = matrix[angle, 0] * velocity_x + matrix[angle, 1] * velocity_z
+                i_part, q_part = tone(rng, frequency, 3 * rng.uniform(0.8, 1.2), 0.7)
+                # wall clutter near DC, whose slow motion swings its phase by 0.3 rad
+                level = 8000 * rng.uniform(0.7, 1.0)
+                phase = rng.uniform(0, 2 * math.pi) + 0.3 * np.sin(2 * math.pi * frames / model.FRAMES + rng.uniform(0, 6))
+                i_samples[pixel, angle] = quantize(i_part + level * np.cos(phase))
+                q_samples[pixel, angle] = quantize(q_part + level * np.sin(phase))
+        blocks.append((region, (i_samples, q_samples)))
+
+    # Put the floor among the noise bins, where a decision can move with the
+    # last bit of one windowed sample. The clutter keeps the samples large, so
+    # that their window products fall at every distance from a rounding step,
+    # which samples of a few LSB never do.
+    floor, moved, decisions = floor_near_decisions([samples for _, samples in blocks], 0.02)
+    print(f"  floor {floor}: {moved} of {decisions} decisions change when it moves by 2%", flush=True)
+    case = Case("weak_flow", solver_settings(floor=floor, shift=5, scale=256))
+    for region, samples in blocks:
+        case.add_block(region, samples)
+    return case
+
+
 CASES = {
     "basic": case_basic,
     "workload": case_workload,
@@ -286,6 +335,7 @@ CASES = {
     "same_region": case_same_region,
     "noflow": case_noflow,
     "ties": case_ties,
+    "weak_flow": case_weak_flow,
 }
 
 
