@@ -73,7 +73,8 @@
       "+test=saturation",
       "+test=malformed",
       "+test=same_region",
-      "+test=flags"
+      "+test=flags",
+      "+test=weak_flow"
     ],
     "instance": "dut.u_slice_nw",
     "timescale": "1ns/1ps"

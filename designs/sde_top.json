@@ -85,7 +85,8 @@
       "+test=saturation",
       "+test=malformed",
       "+test=same_region",
-      "+test=flags"
+      "+test=flags",
+      "+test=weak_flow"
     ],
     "timescale": "1ns/1ps"
   },

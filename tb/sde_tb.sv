@@ -1838,6 +1838,12 @@ module sde_tb;
         check_errors_clear();
       end
       "flags": test_flags();
+      "weak_flow": begin
+        watchdog_cycles = 80000;
+        release_resets();
+        run_case("weak_flow", 1'b1);
+        check_errors_clear();
+      end
       default: fail($sformatf("unknown run '%s'", test_name));
     endcase
     check_status_idle();

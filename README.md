@@ -129,7 +129,7 @@ from outside the repository but the ASAP7 kit in `$FLOW_HOME/platforms/asap7`.
 |---|---|
 | `make ci` | the test command: model checks, source, testbench, coverage and mutant checks of both levels, the flow of both levels through detailed routing with its gate on slack and router violations, floorplan, SLVT, equivalence and early sign-off checks, the scan shift and reset simulations of both netlists, and the velocity-latency test |
 | `make signoff` | both levels from a clean build to GDS, their whole sign-off runs, flat timing, the own checks, the spread drop check and the hand-off views; it runs outside CI, and `SIGNOFF_FLAGS=--record` records both runs |
-| `make bench` | the ten top testbench runs |
+| `make bench` | the eleven top testbench runs |
 | `make slice-final`, `make top-final` | each level's flow through detailed routing |
 | `make slice-gds`, `make top-gds` | the GDS of each level |
 | `make handoff` | for each level the GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and SDC by mode, with a manifest, in `build/handoff`; it runs `make liberty-check`, which compares the top's Liberty with static timing of the routed top |
