@@ -93,7 +93,7 @@ f20406c).
 | Item | Figure | Cause | Stand-in or next step |
 |---|---|---|---|
 | Top static IR drop (`tool:`) | 4.46% VDD, 3.07% VSS at the slice pins (limit 1.5%) | sign-off sinks each slice's load at the middles of its M6 pin straps | `make top-ir-spread`: at most 1.02%, 0.30% / 0.33% at the slice pins |
-| Slice mutants at a release | the top testbench alone catches 24 of 30 (80%, release bar 85%) | the slice's clock gating and accumulator writes are checked only by the slice testbench, an extra bench, and sign-off refuses a main bench that reaches inside the design (`runs/slice_mutants_gating.rst`) | the whole run counts both benches: 28 of 30 |
+| Slice mutants at a release | the top testbench alone catches 25 of 30 (83.3%, release bar 85%) in the mutant check of commit fde6dfb (`runs/top_bench_low_amplitude.rst`) | the slice's clock gating and accumulator writes are checked only by the slice testbench, an extra bench, and sign-off refuses a main bench that reaches inside the design (`runs/slice_mutants_gating.rst`) | the whole run counts both benches: 28 of 30 |
 | Slice port budgets in the flat design | 23 pin bits below the slice's own slack, every one still positive (at least +45.4 ps hold, +102.1 ps setup) | the flat design derates the top's part of the tree; one scan output ends in a falling-edge lockup latch | `make port-budgets`, `doc/integration.rst` |
 | Top's port paths in flat timing | 43 frame-bus outputs to -8.9 ps setup, 91 inputs to -2.3 ps hold | the flat run counts the port budgets from the mean arrival of all registers, the slices' too, 37 ps earlier than the top's own | judged by the top's own sign-off, which passes them (+47.6 ps output setup, +2.0 ps hold at FF) |
 | Top hold margin | +0.8 ps at SS, +2.0 ps at FF on `s_axis_tdata[69]` | the routed repair keeps 2 ps on its own extraction, which reads this input about 6 ps better than sign-off | passes; no ECO was needed |
