@@ -79,7 +79,7 @@ endef
 
 $(eval $(call top_stage,1_floorplan,floorplan,$(TOP_NETLIST) $(TOP_SLICE_LEF)))
 $(eval $(call top_stage,2_pdn,pdn,$(TOP_DIR)/1_floorplan.odb))
-$(eval $(call top_stage,3_place,place,$(TOP_DIR)/2_pdn.odb,flow/$(TOP)/scan_stitch.tcl flow/$(TOP)/bus_place.tcl $(wildcard tools/$(TOP)_place.tcl)))
+$(eval $(call top_stage,3_place,place,$(TOP_DIR)/2_pdn.odb,flow/$(TOP)/scan_stitch.tcl flow/$(TOP)/bus_place.tcl flow/$(TOP)/spares.tcl $(wildcard tools/$(TOP)_place.tcl)))
 $(eval $(call top_stage,4_cts,cts,$(TOP_DIR)/3_place.odb $(TOP_SLICE_FAST_LIB),$(TOP_SLICE_FAST_LIB) $(wildcard tools/$(TOP)_cts.tcl)))
 $(eval $(call top_stage,5_1_global,global_route,$(TOP_DIR)/4_cts.odb,$(TOP_SLICE_FAST_LIB)))
 $(eval $(call top_stage,5_route,route,$(TOP_DIR)/5_1_global.odb,$(TOP_SLICE_FAST_LIB) $(wildcard tools/$(TOP)_route.tcl)))

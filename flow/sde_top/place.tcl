@@ -20,6 +20,9 @@ foreach inst $bus_cells {
   $inst setPlacementStatus PLACED
 }
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# spare groups, legalised with the rest
+source [file join [file dirname [info script]] spares.tcl]
 global_connect
 save_stage 3_1_global
 
