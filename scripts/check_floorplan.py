@@ -35,14 +35,22 @@ def layer_number(name):
 def read_lef(paths):
     masters = {}
     for path in paths:
-        name = None
+        name = pin = None
         for line in Path(path).read_text().splitlines():
             words = line.split()
             if not words:
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                masters[name] = {"class": "", "width": 0.0, "height": 0.0}
+                masters[name] = {"class": "", "width": 0.0, "height": 0.0, "pins": {}}
+                pin = None
+            elif name and words[0] == "PIN":
+                pin = words[1]
+                masters[name]["pins"][pin] = ""
+            elif name and pin and words[0] == "DIRECTION":
+                masters[name]["pins"][pin] = words[1].rstrip(";")
+            elif name and pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
             elif name and words[0] == "CLASS":
                 masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
             elif name and words[0] == "SIZE":
@@ -305,6 +313,10 @@ TOP = {
     "bus_layer": "M7",
     "bus_width": 0.032,
     "scan_chains": "TOP_SCAN_CHAINS",
+    "spare_prefix": "spare_g",
+    "spare_mix": {"two-input NAND": ("NAND2*",), "two-input NOR": ("NOR2*",), "inverter": ("INV*",),
+                  "AND-OR-invert": ("AOI21*", "AOI22*"), "OR-AND-invert": ("OAI21*", "OAI22*"),
+                  "mux stand-in": ("AO22*",), "scan flop": ("SDFH*",), "tie high": ("TIEHI*",), "tie low": ("TIELO*",)},
 }
 
 
@@ -518,10 +530,56 @@ def check_top(checks, design, masters, settings, package, def_path):
                 length += 1
             net = net_of.get((comp, output))
         lengths.append(f"{length} ({slices} slices)")
-    missed = scan_flops - {comp for comp, output in seen}
+    spare_flops = {name for name in scan_flops if name.startswith(TOP["spare_prefix"])}
+    missed = scan_flops - spare_flops - {comp for comp, output in seen}
     if missed:
         problems.append(f"{len(missed)} scan flops on no chain, such as {sorted(missed)[0]}")
-    checks.report("scan chains", problems, f"{chains} chains of {', '.join(lengths)} top flops")
+    problems += [f"spare flop {comp} is on a chain" for comp, output in seen if comp in spare_flops]
+    checks.report("scan chains", problems, f"{chains} chains of {', '.join(lengths)} top flops, {len(spare_flops)} spare flops aside")
+
+    # Spares: each group has the whole mix, every input tied within the group
+    # but the flops' clocks, no output connected, and none in the strips or
+    # beside station 2.
+    groups = {}
+    for name, entry in components.items():
+        match = re.match(r"(%s\d+)_" % TOP["spare_prefix"], name)
+        if match:
+            groups.setdefault(match.group(1), []).append(name)
+    station_boxes = [cell_box(entry, masters[entry["master"]]) for name, entry in components.items()
+                     if name.startswith("u_fbus_st2.") and entry["place"]]
+    station_east = max((box[2] for box in station_boxes), default=die[0])
+    problems = [] if groups else ["no spare group found"]
+    spares = ties = 0
+    for group, names in sorted(groups.items()):
+        for kind, patterns in TOP["spare_mix"].items():
+            if not any(fnmatch.fnmatch(components[name]["master"], p) for name in names for p in patterns):
+                problems.append(f"{group} has no {kind}")
+        tie_nets = {net_of.get((name, pin)) for name in names for pin in ("H", "L")} - {None}
+        for name in names:
+            entry = components[name]
+            master = masters[entry["master"]]
+            if entry["master"].startswith("TIE"):
+                ties += 1
+            else:
+                spares += 1
+            for pin, direction in master["pins"].items():
+                net = net_of.get((name, pin))
+                if direction == "OUTPUT" and not entry["master"].startswith("TIE") and net is not None:
+                    problems.append(f"{name} drives net {net}")
+                elif direction == "INPUT" and pin == "CLK" and (net is None or net in tie_nets):
+                    problems.append(f"{name} has no clock")
+                elif direction == "INPUT" and pin != "CLK" and net not in tie_nets:
+                    problems.append(f"{name} input {pin} is not tied within {group}")
+            if not entry["place"]:
+                problems.append(f"{name} is not placed")
+                continue
+            box = cell_box(entry, master)
+            if box[1] >= north_top or box[3] <= south_bottom:
+                problems.append(f"{name} lies in a strip")
+            elif box[0] < station_east and south <= box[1] and box[3] <= north:
+                problems.append(f"{name} lies beside station 2, west of x {station_east:.2f} um")
+    checks.report("spares", problems, f"{len(groups)} groups of {spares} spare cells and {ties} tie cells, "
+                  f"inputs tied, outputs open, none in the strips or west of x {station_east:.2f} um in the spine")
 
 
 def main():

@@ -23,6 +23,10 @@ CASES = [
     ("station in the wrong strip", ("PLACED ( 2000 13500 ) N", "PLACED ( 2000 26500 ) N"), "FAIL stations"),
     ("plain flop", ("bus_out\\[0\\]$_DFF_P_ SDFHx1_ASAP7_75t_R + PLACED ( 2000 1000 )", "bus_out\\[0\\]$_DFF_P_ DFFHQNx1_ASAP7_75t_R + PLACED ( 2000 1000 )"), "FAIL scan flops"),
     ("broken chain", ("( u_fbus_st2.bus_out\\[0\\]$_DFF_P_ SI ) ", ""), "FAIL scan chains"),
+    ("spare input open", ("( spare_g0_nand2_0 B ) ", ""), "FAIL spares"),
+    ("spare flop unclocked", ("( spare_g0_flop_0 CLK ) ", ""), "FAIL spares"),
+    ("spare in a strip", ("spare_g0_inv_0 INVx2_ASAP7_75t_R + PLACED ( 15810 13500 )", "spare_g0_inv_0 INVx2_ASAP7_75t_R + PLACED ( 15810 26500 )"), "FAIL spares"),
+    ("spare flop on a chain", ("( u_fbus_st1.bus_out\\[0\\]$_DFF_P_ SI ) ", "( spare_g0_flop_0 SI ) ( u_fbus_st1.bus_out\\[0\\]$_DFF_P_ SI ) "), "FAIL scan chains"),
     ("cell between slices", ("u_buffer BUFx2_ASAP7_75t_R + PLACED ( 8000 13500 )", "u_buffer BUFx2_ASAP7_75t_R + PLACED ( 10500 18000 )"), "FAIL keep-outs"),
 ]
 

@@ -7,7 +7,7 @@ DIEAREA ( 0 0 ) ( 40000 30000 ) ;
 VIAS 1 ;
     - via7_8_tiny + VIARULE M8_M7 + CUTSIZE 32 32 + LAYERS M7 V7 M8 + CUTSPACING 46 46 + ENCLOSURE 22 0 11 28 + ROWCOL 1 1 ;
 END VIAS
-COMPONENTS 11 ;
+COMPONENTS 20 ;
     - u_slice_nw tiny_slice + FIXED ( 0 16000 ) N ;
     - u_slice_ne tiny_slice + FIXED ( 12000 16000 ) FN ;
     - u_slice_sw tiny_slice + FIXED ( 0 4000 ) FS ;
@@ -19,6 +19,15 @@ COMPONENTS 11 ;
     - u_spine.u_core_reset.stage1 DFFHQNx1_ASAP7_75t_R + PLACED ( 6000 13500 ) N ;
     - u_buffer BUFx2_ASAP7_75t_R + PLACED ( 8000 13500 ) N ;
     - TAP_0 TAPCELL_ASAP7_75t_R + FIXED ( 24000 13500 ) N ;
+    - spare_g0_tiehi TIEHIx1_ASAP7_75t_R + PLACED ( 15000 13500 ) N ;
+    - spare_g0_nand2_0 NAND2x1_ASAP7_75t_R + PLACED ( 15162 13500 ) N ;
+    - spare_g0_nor2_0 NOR2x1_ASAP7_75t_R + PLACED ( 15486 13500 ) N ;
+    - spare_g0_inv_0 INVx2_ASAP7_75t_R + PLACED ( 15810 13500 ) N ;
+    - spare_g0_aoi21 AOI21x1_ASAP7_75t_R + PLACED ( 16026 13500 ) N ;
+    - spare_g0_oai21 OAI21x1_ASAP7_75t_R + PLACED ( 16458 13500 ) N ;
+    - spare_g0_ao22 AO22x1_ASAP7_75t_R + PLACED ( 16890 13500 ) N ;
+    - spare_g0_flop_0 SDFHx1_ASAP7_75t_R + PLACED ( 17376 13500 ) N ;
+    - spare_g0_tielo TIELOx1_ASAP7_75t_R + PLACED ( 18726 13500 ) N ;
 END COMPONENTS
 PINS 7 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
@@ -56,8 +65,8 @@ SPECIALNETS 1 ;
       NEW M8 1600 + SHAPE STRIPE ( 0 20000 ) ( 40000 20000 )
       NEW M7 0 + SHAPE STRIPE ( 20000 20000 ) via7_8_tiny ;
 END SPECIALNETS
-NETS 10 ;
-    - clk ( PIN clk ) ( u_fbus_st1.bus_out\[0\]$_DFF_P_ CLK ) ( u_fbus_st2.bus_out\[0\]$_DFF_P_ CLK ) ( u_fbus_st3.bus_out\[0\]$_DFF_P_ CLK ) + USE SIGNAL ;
+NETS 12 ;
+    - clk ( PIN clk ) ( u_fbus_st1.bus_out\[0\]$_DFF_P_ CLK ) ( u_fbus_st2.bus_out\[0\]$_DFF_P_ CLK ) ( u_fbus_st3.bus_out\[0\]$_DFF_P_ CLK ) ( spare_g0_flop_0 CLK ) + USE SIGNAL ;
     - scan_in[0] ( PIN scan_in[0] ) ( u_slice_nw scan_in[0] ) + USE SIGNAL ;
     - scan_in[1] ( PIN scan_in[1] ) ( u_slice_sw scan_in[0] ) + USE SIGNAL ;
     - nw_out ( u_slice_nw scan_out[0] ) ( u_slice_ne scan_in[0] ) + USE SIGNAL ;
@@ -69,5 +78,7 @@ NETS 10 ;
     - stage3 ( u_fbus_st3.bus_out\[0\]$_DFF_P_ QN ) ( u_buffer A ) ( PIN fbus_out[0] ) + USE SIGNAL ;
     - scan_out[0] ( u_buffer Y ) ( PIN scan_out[0] ) + USE SIGNAL ;
     - scan_out[1] ( u_slice_se scan_out[0] ) ( PIN scan_out[1] ) + USE SIGNAL ;
+    - spare_g0_lo ( spare_g0_tielo L ) ( spare_g0_nand2_0 A ) ( spare_g0_nand2_0 B ) ( spare_g0_inv_0 A ) ( spare_g0_aoi21 A1 ) ( spare_g0_aoi21 A2 ) ( spare_g0_aoi21 B ) ( spare_g0_ao22 A1 ) ( spare_g0_ao22 A2 ) ( spare_g0_ao22 B1 ) ( spare_g0_ao22 B2 ) ( spare_g0_flop_0 D ) ( spare_g0_flop_0 SE ) ( spare_g0_flop_0 SI ) + USE SIGNAL ;
+    - spare_g0_hi ( spare_g0_tiehi H ) ( spare_g0_nor2_0 A ) ( spare_g0_nor2_0 B ) ( spare_g0_oai21 A1 ) ( spare_g0_oai21 A2 ) ( spare_g0_oai21 B ) + USE SIGNAL ;
 END NETS
 END DESIGN
