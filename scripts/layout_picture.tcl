@@ -40,12 +40,12 @@ proc centre_y {box} {
 }
 
 # Sort the placed logic into the groups that the picture tells apart. Fill,
-# taps and decaps are left out.
+# taps, decaps and ties are left out, but for the spares' own ties.
 set groups [dict create]
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
   set master [[$inst getMaster] getName]
-  if {[[$inst getMaster] getType] ne "CORE" && ![[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] getType] ne "CORE" && ![[$inst getMaster] isBlock] && ![string match spare_g* $name]} {
     continue
   }
   if {$level eq "top"} {
@@ -55,6 +55,8 @@ foreach inst [$block getInsts] {
       set group tracker
     } elseif {[regexp {^u_fbus_st([0-9])[.]} $name match station]} {
       set group station$station
+    } elseif {[string match spare_g* $name]} {
+      set group spare
     } else {
       set group logic
     }
@@ -78,7 +80,7 @@ dict for {group insts} $groups {
 
 # Colour each group by a highlight group of the viewer, and label it.
 if {$level eq "top"} {
-  set colours {logic 7 station1 1 station2 5 station3 2 tracker 3 slice 4}
+  set colours {logic 7 station1 1 station2 5 station3 2 tracker 3 slice 4 spare 0}
 } else {
   set colours {bank0 4 bank1 3 accumulator 0 pipe0 1 pipe1 2}
 }
@@ -94,7 +96,7 @@ if {$level eq "top"} {
   set north [lmap inst [dict get $groups slice] {expr {[[$inst getBBox] yMin] / double($dbu)}}]
   set south [lmap inst [dict get $groups slice] {expr {[[$inst getBBox] yMax] / double($dbu)}}]
   set spine_y [expr {([tcl::mathfunc::max {*}$north] + [tcl::mathfunc::min {*}$south]) / 2}]
-  lappend labels [list [expr {[lindex $slices 2] - 80}] $spine_y "spine" 16]
+  lappend labels [list [expr {[lindex $slices 2] - 80}] [expr {$spine_y - 14}] "spine" 16]
   set trackers [box_of [dict get $groups tracker]]
   lappend labels [list [centre_x $trackers] [centre_y $trackers] "trackers" 14]
   lappend labels [list [centre_x $trackers] [expr {[lindex $trackers 3] + 20}] "tracker column" 12]
@@ -103,6 +105,27 @@ if {$level eq "top"} {
   foreach station {1 2 3} {
     set box [box_of [dict get $groups station$station]]
     lappend labels [list [expr {[lindex $box 2] + 3}] [centre_y $box] "station $station" 12 "left center"]
+  }
+
+  # Mark each spare group by its number, and list the colours in a legend
+  # over the NE slice.
+  set spare_groups {}
+  foreach inst [dict get $groups spare] {
+    regexp {^spare_g([0-9]+)_} [$inst getName] match number
+    dict lappend spare_groups $number $inst
+  }
+  dict for {number insts} $spare_groups {
+    set box [box_of $insts]
+    lappend labels [list [centre_x $box] [expr {[lindex $box 3] + 1}] "g$number" 9 "bottom center" yellow]
+  }
+  set legend_x [expr {[lindex $slices 2] - 150}]
+  set legend_y [expr {[lindex $slices 3] - 8}]
+  set legend [list slices red trackers magenta "spine logic" blue "station 1" yellow "station 2" dark_green "station 3" cyan \
+    "spare groups g0 to g[expr {[dict size $spare_groups] - 1}], [llength [dict get $groups spare]] cells with their ties" green]
+  foreach {text colour} $legend {
+    lappend labels [list $legend_x $legend_y "\u25a0" 12 "left center" $colour]
+    lappend labels [list [expr {$legend_x + 6}] $legend_y $text 11 "left center"]
+    set legend_y [expr {$legend_y - 7}]
   }
 } else {
   # Label the banks of each set and pipe, bank K holding angle K mod 4 and
@@ -156,11 +179,14 @@ proc draw {} {
     }
   }
   foreach label $::labels {
-    lassign $label x y text size anchor
+    lassign $label x y text size anchor colour
     if {$anchor eq ""} {
       set anchor center
     }
-    gui::add_label $x $y $text $anchor white $size
+    if {$colour eq ""} {
+      set colour white
+    }
+    gui::add_label $x $y $text $anchor $colour $size
   }
   gui::fit
   save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
