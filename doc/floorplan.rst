@@ -712,6 +712,173 @@ The APB flops come first on chain 7, between two lockup latches
 no chain passes between the clocks without one. Chain 7 takes that many fewer
 core flops.
 
+Spare cells
+~~~~~~~~~~~
+
+The spine holds 18 groups of spare cells, so that a later fix of its logic
+can be made in the metal layers alone. Each group has 13 spare cells and a
+tie cell of each polarity, 270 cells in all. They are placed by
+``flow/sde_top/spares.tcl``, which the place stage runs right after the scan
+chains are stitched, so that timing repair works around them and detailed
+placement legalises them with the rest.
+
+The count is 1% of the spine's standard cells at that point: every core cell
+outside the frame-bus stations, without taps, end caps, ties and macros. The
+script counts them itself and prints the figure. With the current netlist it
+finds 23,857 cells, which gives 239 spares, or 18 groups of 13 (234 spares).
+To change the share, set ``spare_share`` in ``flow/sde_top/spares.tcl``.
+
+.. list-table:: Cells of one group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Inputs tied to
+   * - ``NAND2x1``
+     - 2
+     - ``TIELO``
+   * - ``NOR2x1``
+     - 2
+     - ``TIEHI``
+   * - ``INVx2``
+     - 2
+     - ``TIELO``
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - ``TIELO``, ``TIEHI``
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - ``TIELO``, ``TIEHI``
+   * - ``AO22x1`` (mux)
+     - 1
+     - ``TIELO``
+   * - ``SDFHx1``
+     - 2
+     - ``TIELO`` on D, SI and SE; the clock on CLK
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - none
+
+Every cell is of the regular threshold (``_ASAP7_75t_R``) and the smallest
+size that ``DONT_USE_CELLS`` allows. The ASAP7 library has no multiplexer
+cell in any of its Liberty files, so ``AO22x1`` stands in for one: with the
+select on A2 and, through one of the group's inverters, its complement on B2,
+it is a two-input mux. The flops are the ``SDFH`` scan flops of the scan swap.
+Every output is left open. The combinational spares, the tie cells and the
+tie nets are marked dont_touch, so the repairs neither size, buffer nor remove
+them.
+
+Each spare flop is clocked, by ``pclk`` in the group beside the APB registers
+and by ``clk`` elsewhere. A flop with a tied clock pin would be reported as an
+unclocked register, and sign-off's constrained check requires
+``check_setup`` to be clean. Clocked, the flop is one more sink of the tree (36
+against some 8,800 flops) and its tied data input starts no timed path. The
+flops are left free of dont_touch, because the tree builder has to move their
+clock pins onto its leaves. They are not on a scan chain, and a fix that uses
+one stitches it in if it must be tested.
+
+Six groups are anchored at the middle of the APB registers, the settings, the
+egress, the solver, the ingest and the tracker control, each at the cell of
+that block nearest to the mean of its cells. The other twelve are spread over
+the spine's logic by k-means on every third logic cell, with the anchored
+groups held where they are. Every centre is then moved to the nearest logic
+cell outside the station fences and the macro halos, so no group lies in a
+strip or beside station 2. The cells of a group are laid out in rows of at
+most 4 um about the centre, and legalising moved no group centre by more than
+1.9 um.
+
+.. list-table:: Spare groups in the routed top (commit 9384b74, ``make top``)
+   :header-rows: 1
+
+   * - Group
+     - Centre x (um)
+     - Centre y (um)
+     - Near
+   * - ``spare_g0``
+     - 242.8
+     - 175.1
+     - APB registers (``u_apb_regs``, on ``pclk``)
+   * - ``spare_g1``
+     - 248.1
+     - 177.7
+     - settings (``u_settings``)
+   * - ``spare_g2``
+     - 388.4
+     - 277.2
+     - egress (``u_egress``)
+   * - ``spare_g3``
+     - 293.4
+     - 199.4
+     - solver (``u_solver``)
+   * - ``spare_g4``
+     - 158.5
+     - 181.6
+     - ingest (``u_ingest``)
+   * - ``spare_g5``
+     - 356.5
+     - 221.8
+     - tracker control (``u_tracker``)
+   * - ``spare_g6``
+     - 137.2
+     - 191.8
+     - maximum-frequency finders (``g_link``)
+   * - ``spare_g7``
+     - 137.3
+     - 169.0
+     - maximum-frequency finders
+   * - ``spare_g8``
+     - 176.1
+     - 169.4
+     - ingest
+   * - ``spare_g9``
+     - 192.9
+     - 189.5
+     - gather (``g_slice``)
+   * - ``spare_g10``
+     - 219.9
+     - 189.0
+     - maximum-frequency finders
+   * - ``spare_g11``
+     - 209.9
+     - 170.5
+     - maximum-frequency finders
+   * - ``spare_g12``
+     - 268.9
+     - 188.2
+     - solver
+   * - ``spare_g13``
+     - 274.1
+     - 170.5
+     - solver
+   * - ``spare_g14``
+     - 354.2
+     - 126.4
+     - tracker control, in the pin channel of the column
+   * - ``spare_g15``
+     - 354.1
+     - 247.1
+     - solver, in the pin channel of the column
+   * - ``spare_g16``
+     - 357.0
+     - 271.1
+     - solver, north of the trackers
+   * - ``spare_g17``
+     - 404.5
+     - 272.3
+     - egress, north of the trackers
+
+The block of a free group is the most common block among the 25 named cells
+nearest to it. Groups 0 and 1 lie 5 um apart, because the APB registers and
+the settings were placed side by side. The layout picture of the top shows the
+groups in green, each labelled by its number.
+
+Every spare is named ``spare_g<N>_<kind>``, with the kinds ``nand2_0``,
+``nand2_1``, ``nor2_0``, ``nor2_1``, ``inv_0``, ``inv_1``, ``aoi21``,
+``oai21``, ``aoi22``, ``oai22``, ``ao22``, ``flop_0``, ``flop_1``, ``tiehi``
+and ``tielo``, and the tie nets are ``spare_g<N>_hi`` and ``spare_g<N>_lo``.
+A fix takes the cells of the group nearest to the logic it changes, moves
+their inputs off the tie nets and connects their outputs.
+
 Top clock tree
 ~~~~~~~~~~~~~~
 
@@ -801,7 +968,10 @@ fails when any of these does not hold:
 * no plain flop is left outside the reset synchronisers and the lockup
   latches,
 * the eight chains run from each ``scan_in`` through the slices to its
-  ``scan_out`` and hold every scan flop once.
+  ``scan_out`` and hold every scan flop once, but for the spare flops,
+* every spare group holds the whole mix, each spare input is tied within its
+  group but the flops' clocks, no spare output is connected, every spare flop
+  is clocked, and no spare lies in a strip or beside station 2.
 
 ``python3 tests/floorplan_check_top/run_tests.py`` feeds the check a tiny top
 DEF and edits of it that break each rule, and shows that each edit fails. The
