@@ -39,3 +39,4 @@ signoff_closure,sde_slice,sign-off,23.3,0.0,11.7,0,0,7686,50651
 signoff_closure,sde_top,sign-off,24.6,0.0,0.8,0,0,6111,38877
 release_1_0,sde_slice,sign-off (release),23.3,0.0,11.7,0,0,7686,50651
 release_1_0,sde_top,sign-off (release),24.6,0.0,0.8,0,0,6111,38877
+top_spares,sde_top,sign-off (timing and layout),25.1,0.0,5.1,,0,5994,36792
