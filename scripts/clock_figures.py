@@ -99,6 +99,17 @@ def main():
             row += [f"{mean:.1f}", f"{low:.1f} to {high:.1f} ({high - low:.1f})" if count > 1 else ""]
         table.append(row)
 
+    # Each slice's registers against the top's own, both flat, by the late
+    # arrival and midway between early and late, as flat timing holds them.
+    offsets = []
+    for slice in SLICES:
+        row = [f"``{slice}``"]
+        for corner in CORNERS:
+            top = merge(sessions[("flat", corner)], top_clk, f"flat at {corner}")
+            own = merge(sessions[("flat", corner)], [f"{slice}/registers"], f"flat at {corner}")
+            row += [f"{own[2] - top[2]:+.1f}", f"{(own[2] + own[4]) / 2 - (top[2] + top[4]) / 2:+.1f}"]
+        offsets.append(row)
+
     # The latency to plan at the pins is the mean arrival of the top's own
     # registers, from which its port budgets count.
     soc = {corner: figures[("top", "All the top's registers on ``clk``", corner)] for corner in CORNERS}
@@ -114,6 +125,11 @@ def main():
         f"Plan a latency of {soc['SS'][2]:.0f} ps at SS and {soc['FF'][2]:.0f} ps at FF at the ``clk`` pin "
         f"({soc['SS'][4]:.0f} ps and {soc['FF'][4]:.0f} ps early), and {apb['SS'][2]:.0f} ps and "
         f"{apb['FF'][2]:.0f} ps at the ``pclk`` pin.",
+        "",
+        list_table(["Slice", "SS, late", "SS, midway", "FF, late", "FF, midway"], offsets,
+                   "Mean arrival of each slice's registers less that of the top's registers, flat, in ps"),
+        "",
+        "``make flat-timing`` holds the midway figure within 10 ps at SS.",
     ]
     replace_block(args.doc, "clock_figures", "\n".join(text))
     for corner in CORNERS:
