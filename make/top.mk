@@ -154,6 +154,11 @@ flat-timing-check: $(TOP_DIR)/6_final.odb $(BUILD)/sde_slice/views/sde_slice_SS.
 	@if $(call flat_session,func,slow,SS,check,FLAT_EXTRA_UNCERTAINTY=300); then \
 	  echo "flat timing check: FAIL, the tightened clock passed"; exit 1; fi; \
 	grep -E "^flat: FAIL|slow setup: +(across|inside|top)" $(FLAT_DIR)/check.log; echo "flat timing check: PASS, the tightened clock failed"
+	@echo "flat timing check: func mode with the clock offset limit at 1 ps"
+	@if $(call flat_session,func,slow,SS,check_offset,FLAT_CLOCK_OFFSET_LIMIT=1); then \
+	  echo "flat timing check: FAIL, the offsets passed a limit of 1 ps"; exit 1; fi; \
+	grep -E "registers are .* over" $(FLAT_DIR)/check_offset.log || { echo "flat timing check: FAIL, no offset was found over the limit"; exit 1; }; \
+	echo "flat timing check: PASS, the offsets failed a limit of 1 ps"
 
 # Feed points of the supply bumps, which signoff/sde_top.toml holds as power.sources.
 TOP_BUMP_PITCH := 27.0
