@@ -3,77 +3,103 @@ flat_timing
 
 ``make flat-timing`` times both levels as one design: the top's final
 netlist and parasitics, with the slice's final netlist and parasitics read
-once for each of the four placements, at the slow and the fast corner, in
-the func and shift modes of the top's SDC. It sorts every failing end into
-paths inside one slice, paths across a slice's pins and paths of the top
-alone, and fails on the first two kinds. A failure there is a path across a
-boundary that the slice's timing views missed.
+once for each of the four placements. Each mode and corner runs in a session
+of its own, func and shift at SS and FF, as sign-off times them. Every
+failing end fails the target, whether it lies inside a slice, across a slice's
+pins or at the top's own ports.
 
-The top's own paths are judged by the top's sign-off and not here, because
-the port budgets of the top's SDC count from the mean clock arrival of the
-registers that the timer sees. In the flat design those include the slices'
-registers, whose mean lies about 37 ps earlier than that of the top's own
-registers, so every port budget of the top is that much tighter here than in
-the block's own timing and in its Liberty views.
+Reference of the top's port budgets
+-----------------------------------
 
-The run was made by ``make signoff`` on the build of commit f20406c (RTL
-freeze eca9945), whose layouts are those of the whole sign-off runs recorded
-in ``runs/signoff_closure.rst``. It took 26 s in func mode and 25 s in shift
-mode on 4 threads.
+The top's SDC counts its port budgets from the register nearest the mean clock
+arrival. In the flat design the timer sees the slices' 38,892 registers as
+well as the top's own, so up to release 1.0 the flat run counted the top's
+budgets from a register inside ``u_slice_ne``, while the top's sign-off, its
+Liberty view and the latency in the integration notes count from a spine
+register. The release 1.0 run therefore found 43 failing setup ends
+(``fbus_out[455]``, -8.9 ps) and 91 failing hold ends (-2.3 ps at FF) at the
+top's ports, and passed because it judged only the paths in and across the
+slices.
+
+Each flat session now starts with a session of the top alone, with the
+slice's timing view of the same corner, which reads the SDC and notes the
+register that each clock's budgets count from (``scripts/flat_reference.tcl``).
+The flat session hands those registers to the SDC, so that the top's ports
+are timed from the same reference as at its own sign-off. On the release 1.0
+layouts, with nothing else changed, all 134 failing ends were gone:
 
 .. code-block:: text
 
-   flat func slow setup: across none failing
-   flat func slow setup: inside none failing
-   flat func slow setup: top    43 failing ends, worst -8.9 ps
-   flat func fast hold: across none failing
-   flat func fast hold: inside none failing
-   flat func fast hold: top    91 failing ends, worst -2.3 ps
-   flat: PASS, no failing end in or across the slices in func mode
-   flat: PASS, no failing end in or across the slices in shift mode
+   flat func slow setup: top    none failing
+   flat func fast hold: top    none failing
+   flat func slow clock: u_slice_se registers at -13.4 ps from the top's
+   flat func slow clock: u_slice_sw registers at -13.7 ps from the top's
 
-.. list-table:: Worst slack of the paths across each slice's pins, func (ps)
+The same sessions give the mean arrival of each slice's registers less that
+of the top's own registers, each register taken midway between its early and
+late arrival. The target fails above 10 ps at SS. The release 1.0 layouts
+failed it with the south slices 13.4 and 13.7 ps early, which
+``runs/top_clock_balance.rst`` mends.
+
+Result
+------
+
+On the build of commit ecdcd2a, whose flow is that of release 1.1, every
+session passes. It took 14 s or less a session on 4 threads.
+
+.. list-table:: Worst flat slack (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - func
+     - +6.5
+     - +22.9
+     - +142.8
+     - +9.8
+   * - shift
+     - +1,874.0
+     - +22.9
+     - +2,327.8
+     - +11.0
+
+.. list-table:: Worst slack through each slice's pins, func (ps)
    :header-rows: 1
 
    * - Slice
-     - Setup, slow
-     - Hold, slow
-     - Hold, fast
+     - Setup, SS
+     - Hold, SS
+     - Hold, FF
    * - ``u_slice_ne``
-     - 176.4
-     - 111.5
-     - 45.2
+     - +128.1
+     - +114.2
+     - +53.1
    * - ``u_slice_nw``
-     - 115.8
-     - 72.7
-     - 45.3
+     - +81.6
+     - +57.2
+     - +35.4
    * - ``u_slice_se``
-     - 102.1
-     - 136.2
-     - 50.2
+     - +50.7
+     - +104.8
+     - +51.3
    * - ``u_slice_sw``
-     - 103.8
-     - 94.3
-     - 54.7
+     - +98.8
+     - +59.3
+     - +37.4
 
-No path inside a slice or across its pins fails at either corner in either
-mode, and the tightest crossing keeps 102.1 ps of setup and 45.2 ps of hold.
+The slices' registers lie +4.1 to +5.6 ps from the top's at SS and +0.9 to
++2.8 ps at FF.
 
-The top's own failing ends are all at its ports. The 43 setup ends are
-frame-bus outputs (``fbus_out[455]`` at -8.9 ps), which the flat timer
-measures against a reference register inside ``u_slice_ne`` clocked at 342 ps
-where the top's own sign-off takes a spine register at 379 ps; there they
-pass with 47.6 ps of output setup at SS. The 91 hold ends (-2.3 ps at FF,
-one at -2.8 ps at SS) are first registers of inputs, such as the ingest's
-``port_data[69]``, which the top's sign-off passes with +2.0 ps and +0.8 ps,
-and flops of the first frame-bus station. At the RTL freeze the top's own
-paths read +5.8 ps and +2.8 ps here. Since then the last frame-bus station
-clocks 55 ps earlier and the routed top holds 765 more hold buffers (6,458
-against 5,693), some of them on the frame-bus outputs
-(``runs/top_cts_tracker_leaves.rst``).
+Bad inputs
+----------
 
-``make flat-timing-check`` is the bad input: func mode with 300 ps more setup
-uncertainty must fail. It failed as it must when it was last run, on the
-layouts of commit 3470b45; it was not rerun on these layouts.
+``make flat-timing-check`` runs func mode at SS twice on the same layouts.
+With 300 ps more setup uncertainty it must fail, and did (22,965 failing ends:
+456 across the pins, 17,724 inside the slices, 4,785 at the top). With the
+clock offset limit at 1 ps it must fail, and did, on all four slices.
 
-Not checked here: a corner other than slow and fast.
+Not checked here: a corner other than slow and fast, and the typical-only
+memory views beyond their 10% derate.
