@@ -725,7 +725,7 @@ placement legalises them with the rest.
 The count is 1% of the spine's standard cells at that point: every core cell
 outside the frame-bus stations, without taps, end caps, ties and macros. The
 script counts them itself and prints the figure. With the current netlist it
-finds 23,857 cells, which gives 239 spares, or 18 groups of 13 (234 spares).
+finds 23,870 cells, which gives 239 spares, or 18 groups of 13 (234 spares).
 To change the share, set ``spare_share`` in ``flow/sde_top/spares.tcl``.
 
 .. list-table:: Cells of one group
@@ -787,7 +787,7 @@ strip or beside station 2. The cells of a group are laid out in rows of at
 most 4 um about the centre, and legalising moved no group centre by more than
 1.9 um.
 
-.. list-table:: Spare groups in the routed top (commit 9384b74, ``make top``)
+.. list-table:: Spare groups in the routed top (build of commit ecdcd2a, mean position of each group's 15 cells)
    :header-rows: 1
 
    * - Group
@@ -795,80 +795,80 @@ most 4 um about the centre, and legalising moved no group centre by more than
      - Centre y (um)
      - Near
    * - ``spare_g0``
-     - 242.8
-     - 175.1
+     - 242.6
+     - 173.3
      - APB registers (``u_apb_regs``, on ``pclk``)
    * - ``spare_g1``
-     - 248.1
-     - 177.7
+     - 245.8
+     - 178.7
      - settings (``u_settings``)
    * - ``spare_g2``
-     - 388.4
-     - 277.2
+     - 389.3
+     - 276.6
      - egress (``u_egress``)
    * - ``spare_g3``
-     - 293.4
-     - 199.4
+     - 296.8
+     - 199.0
      - solver (``u_solver``)
    * - ``spare_g4``
-     - 158.5
-     - 181.6
+     - 157.7
+     - 180.3
      - ingest (``u_ingest``)
    * - ``spare_g5``
      - 356.5
-     - 221.8
+     - 222.3
      - tracker control (``u_tracker``)
    * - ``spare_g6``
-     - 137.2
-     - 191.8
+     - 136.1
+     - 192.0
      - maximum-frequency finders (``g_link``)
    * - ``spare_g7``
-     - 137.3
-     - 169.0
-     - maximum-frequency finders
+     - 135.8
+     - 168.7
+     - maximum-frequency finders (``g_link``)
    * - ``spare_g8``
-     - 176.1
-     - 169.4
-     - ingest
+     - 177.4
+     - 174.9
+     - ingest (``u_ingest``)
    * - ``spare_g9``
-     - 192.9
-     - 189.5
-     - gather (``g_slice``)
+     - 195.0
+     - 191.1
+     - maximum-frequency finders (``g_link``)
    * - ``spare_g10``
-     - 219.9
-     - 189.0
-     - maximum-frequency finders
+     - 208.2
+     - 169.6
+     - maximum-frequency finders (``g_link``)
    * - ``spare_g11``
-     - 209.9
-     - 170.5
-     - maximum-frequency finders
+     - 220.5
+     - 187.5
+     - maximum-frequency finders (``g_link``)
    * - ``spare_g12``
-     - 268.9
-     - 188.2
-     - solver
+     - 261.1
+     - 187.3
+     - solver (``u_solver``)
    * - ``spare_g13``
-     - 274.1
-     - 170.5
-     - solver
+     - 269.1
+     - 169.7
+     - solver (``u_solver``)
    * - ``spare_g14``
-     - 354.2
-     - 126.4
-     - tracker control, in the pin channel of the column
+     - 280.3
+     - 186.9
+     - solver (``u_solver``)
    * - ``spare_g15``
-     - 354.1
-     - 247.1
-     - solver, in the pin channel of the column
+     - 353.3
+     - 124.6
+     - tracker control (``u_tracker``)
    * - ``spare_g16``
-     - 357.0
-     - 271.1
-     - solver, north of the trackers
+     - 353.7
+     - 267.4
+     - solver (``u_solver``)
    * - ``spare_g17``
-     - 404.5
-     - 272.3
-     - egress, north of the trackers
+     - 405.1
+     - 267.3
+     - egress (``u_egress``)
 
 The block of a free group is the most common block among the 25 named cells
-nearest to it. Groups 0 and 1 lie 5 um apart, because the APB registers and
+nearest to it. Groups 0 and 1 lie 6 um apart, because the APB registers and
 the settings were placed side by side. The layout picture of the top shows the
 groups in green, each labelled by its number.
 
@@ -893,31 +893,39 @@ gated branch, because the tree builder would give them a macro tree of their
 own and clock them well before their flops. ``scan_en`` reaches every scan
 enable through the buffer tree of the placement's electrical repair.
 
-The leaves of station 1 hang one level higher on the tree, so that its flops
-are clocked up to 23 ps (SS) and 16 ps (FF) before the mean. Their data comes
-from the frame-bus inputs at the registers' mean arrival, and every
-picosecond of hold there costs three at SS against the input's setup budget.
+The tree builder hangs the slices three buffers from the root, as near as its
+buffer levels come to the view's insertion delay, so a slice can come some
+25 ps before the registers' mean or a few ps after it, depending on the tree
+and its leaf wires. After the tree, the clock stage therefore measures each
+slice's offset, by the pin's arrival and the view's insertion delay at the
+pin's slew, puts a buffer before the slice's ``clk`` pin, tries twelve cells
+(``BUFx2`` to ``BUFx12``, L and R) and keeps the one that brings the slice's
+registers nearest 10 ps before the mean, or none where no buffer comes nearer.
+Routing and extraction move the slice pins later against the registers by a
+few ps, and ``make flat-timing`` fails where a slice's registers end more than
+10 ps from the top's at SS (``runs/top_clock_balance.rst``). In the release
+1.1 layout no buffer was needed, and the slices lie +4.1 to +5.6 ps from the
+top's registers at SS and +0.9 to +2.8 ps at FF.
 
-.. list-table:: Clock of the routed top at SS, with sign-off's parasitics
-   :header-rows: 1
-
-   * - Figure
-     - Value
-   * - Insertion delay of the slice view (clock pin to registers)
-     - 239 ps
-   * - Slice registers against the top's mean (by pin and view)
-     - +13 to +16 ps
-   * - Skew between the top's registers
-     - 62 ps
-   * - Port registers against their mean
-     - 23 ps (limit 35.7 ps)
-   * - Largest clock slew at a register, TT
-     - 58.6 ps (limit 60 ps)
+The leaves of the first and last frame-bus stations move up the tree one
+level at a time until their flops lie at least 10 ps before the registers'
+mean in the placement estimate (two levels for station 1 and one for
+station 3 in release 1.1). The first station's data comes from the frame-bus
+inputs at the registers' mean arrival, and every picosecond of hold there
+costs three at SS against the input's setup budget. The last station's branch
+crosses the south slice on one unbufferable M7 wire and would otherwise be
+clocked after the port registers' mean by more than sign-off's port skew
+allows. The clock figures of every group are in the integration notes
+(section Clock insertion delay).
 
 After the tree the constraints are read again with ``clock_tree_built`` set,
-so that the port budgets count from the registers' mean arrival. Setup is
-then repaired at SS and hold at both corners with 5 ps in hand, with the delay
-cells ``HB1xp67`` to ``HB4xp67`` freed for hold repair alone.
+so that the port budgets count from the registers' mean arrival. In the
+layout's own runs every port's hold budget is then tightened by 5% of the
+slow corner's mean latency, because the router's timer counts a port's hold
+from the reference register's mean latency where sign-off takes its early
+one (``runs/hold_margin.rst``). Setup is then repaired at SS and hold at both
+corners with 5 ps in hand, with the delay cells ``HB1xp67`` to ``HB4xp67``
+freed for hold repair alone.
 
 Top routing
 ~~~~~~~~~~~
@@ -927,7 +935,7 @@ layer's capacity held back in global routing. M8 and M9 carry supply only.
 Global routing (``make top-grt``) repairs setup and hold on its own
 parasitics and routes again what legalizing moved. Detailed routing
 (``make top-route``) ends with a repair on extracted parasitics that routes its
-changes. The final stage (``make top-final``) fills every row with decap and
+changes and keeps 8 ps of hold in hand. The final stage (``make top-final``) fills every row with decap and
 filler cells of all three flavours, runs the router's checker again, and
 writes the final database, DEF, netlist and SPEF. ``make top-gds`` streams
 the final DEF with the kit's cell layouts and then adds the slice's GDS
@@ -939,15 +947,18 @@ Flat timing
 
 ``make flat-timing`` times the top and its four slices as one design: the
 final netlists of both levels, the top's SPEF and the slice's SPEF read once
-for each placement, at SS and FF, in ``func`` and in ``shift``. It prints,
-for each mode, corner and check, the failing ends inside a slice, across a
-slice boundary and in the top alone, and the worst path through each slice's
-pins, and writes those paths to ``build/sde_top/flat/``. It fails when a path
-inside a slice or across a slice boundary fails. The top's own paths are
-listed but do not fail it, because the port budgets count here from the mean
-arrival of all registers, the slices' included, while the top's sign-off
-counts from the top's registers alone. ``make flat-timing-check`` runs it with
-300 ps more setup uncertainty on ``clk``, which must fail.
+for each placement, in ``func`` and in ``shift`` at SS and at FF, each in a
+session of its own. A session of the top alone with the slice's timing view
+first names the registers that the top's port budgets count from, as at the
+top's own sign-off, and the flat session counts from the same registers. It
+prints, for each mode, corner and check, the failing ends inside a slice,
+across a slice boundary and in the top alone, the worst path through each
+slice's pins, and the mean clock arrival of each slice's registers against
+the top's, and writes those paths to ``build/sde_top/flat/``. It fails on any
+failing end, and where a slice's registers lie more than 10 ps from the top's
+at SS. ``make flat-timing-check`` runs func mode at SS with 300 ps more setup
+uncertainty on ``clk``, and again with an offset limit of 1 ps, and both must
+fail.
 
 Checking the top floorplan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
