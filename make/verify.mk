@@ -23,7 +23,7 @@ verify_sim = $(call $(1),$(2)/files.f,$(3),$(VERIFY_SEED),$(4)) 2>&1 | tee $(2)/
 define scan_shift
 	@rm -rf $(4) && mkdir -p $(4)
 	@start=$$(date +%s); \
-	python3 -B scripts/scan_shift.py trace --level $(1) --netlist $(2) $(if $(3),--slice-netlist $(3)) \
+	python3 -B scripts/scan_shift.py trace --level $(1) --netlist $(2) $(if $(3),--slice-netlist $(3)) --unchained 'spare_g*' \
 	  --cell-models $(VERIFY_CELL_MODELS) --out $(4) || exit 1; \
 	echo "scan-shift: simulating $(1), log in $(4)/sim.log"; \
 	$(call verify_sim,sim_gates,$(4),scan_shift_tb,); status=$${PIPESTATUS[0]}; \

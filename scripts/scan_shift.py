@@ -2,6 +2,7 @@
 """Scan chain trace and shift bench of a routed level."""
 
 import argparse
+import fnmatch
 import json
 import re
 import sys
@@ -342,7 +343,7 @@ class Connectivity:
 
 # Chain tracing
 
-def trace_level(module, library, slice_chains=None):
+def trace_level(module, library, slice_chains=None, unchained=()):
     slice_chains = slice_chains or {}
     connectivity = Connectivity(module, library)
     slice_cells = set(slice_chains)
@@ -426,6 +427,10 @@ def trace_level(module, library, slice_chains=None):
 
     # check that every scan flop and slice chain is used once
     loose = [name for name, (cell, _) in module.instances.items() if cell_kind(cell) == "flop" and name not in flop_chain]
+    spares = [name for name in loose if any(fnmatch.fnmatchcase(name, pattern) for pattern in unchained)]
+    if spares:
+        progress(f"{module.name}: {len(spares)} spare flops left off the chains, as --unchained allows")
+        loose = [name for name in loose if name not in spares]
     if loose:
         errors.append(f"{len(loose)} scan flops are on no chain, for example {', '.join(sorted(loose)[:3])}")
     for name, (cell, _) in module.instances.items():
@@ -548,7 +553,7 @@ def load_level(args):
             library[name] = module_pin_directions(module)
         all_modules.update(slice_modules)
     top = modules[args.level]
-    chains, errors = trace_level(top, library, slice_chains)
+    chains, errors = trace_level(top, library, slice_chains, getattr(args, "unchained", []))
     return top, chains, errors, all_modules
 
 
@@ -659,6 +664,8 @@ def main():
     trace.add_argument("--simulate", help="simulate this netlist against the chains traced in --netlist")
     trace.add_argument("--cell-models", required=True, help="folder of the kit's cell models")
     trace.add_argument("--seed", type=int, default=0x2545F491, help="start of the pattern generator")
+    trace.add_argument("--unchained", action="append", default=[],
+                       help="name pattern of scan flops that stay off the chains, such as spare flops")
     trace.add_argument("--out", required=True, help="work folder")
 
     verdict = commands.add_parser("verdict", help="judge the simulation log")
