@@ -12,17 +12,21 @@ def main():
     parser.add_argument("--cell", required=True, help="pattern of the cell names that may be swapped")
     parser.add_argument("--into", required=True, help="replacement of the matched cell name, with \\1 for groups")
     parser.add_argument("--index", type=int, default=0, help="which of the matching instances, in file order")
+    parser.add_argument("--drives", help="take only the instance whose output is this port or net")
     args = parser.parse_args()
 
     text = open(args.netlist).read()
     cell_pattern = re.compile(args.cell)
     instance_line = re.compile(r"^(\s*)([A-Za-z_]\w*)(\s+)(\\\S+|[A-Za-z_]\w*)(\s*\()", re.MULTILINE)
+    output_pin = re.compile(r"\.(?:Y|Q|QN|CON|SN)\(\s*" + re.escape(args.drives or "") + r"\s*\)") if args.drives else None
 
     # find the instance to change
     count = 0
     for match in instance_line.finditer(text):
         cell = match.group(2)
         if cell in ("module", "input", "output", "inout", "wire", "assign") or not cell_pattern.fullmatch(cell):
+            continue
+        if output_pin and not output_pin.search(text, match.end(), text.find(";", match.end())):
             continue
         if count < args.index:
             count += 1
