@@ -41,3 +41,9 @@ release_1_0,sde_slice,sign-off (release),23.3,0.0,11.7,0,0,7686,50651
 release_1_0,sde_top,sign-off (release),24.6,0.0,0.8,0,0,6111,38877
 top_bench_low_amplitude,sde_slice,sign-off (mutants),,,,,,,
 top_spares,sde_top,sign-off (timing and layout),25.1,0.0,5.1,,0,5994,36792
+flat_timing,both,flat timing (release 1.1),6.5,0.0,9.8,,,,
+top_clock_balance,sde_top,flat timing (release 1.1),6.5,0.0,9.8,0,0,6094,37325
+slice_port_budgets,sde_slice,sign-off (timing),24.8,0.0,7.1,0,0,7702,50782
+hold_margin,sde_top,sign-off (timing),18.3,0.0,10.8,0,0,6094,37325
+release_1_1,sde_slice,sign-off (whole),24.8,0.0,7.1,0,0,7702,50782
+release_1_1,sde_top,sign-off (whole),18.3,0.0,10.8,0,0,6094,37325

@@ -13,12 +13,14 @@ from north to south through three pipeline stations.
 
 ![Routed top level, drawn by `make picture`](doc/images/sde_top_layout.png)
 
-**Sign-off status.** The slice is signed off: its whole run at commit
-f20406c says SIGNOFF PASS. The top's whole run at the same commit is OPEN on
-static IR drop alone, an item where the sign-off command cannot serve this
-design (see below); every other check of the top passes, levels included.
-The RTL is frozen at commit eca9945 (run record `runs/rtl_freeze.rst`).
-Every open item is listed in `signoff/pending` with its figure and cause.
+**Sign-off status.** Release 1.1 is commit 5c135e8. Its slice is signed
+off: the whole run says SIGNOFF PASS. The top's whole run is OPEN on static
+IR drop alone, an item where the sign-off command cannot serve this design
+(see below); every other check of the top passes, levels included. Flat
+timing of both levels has no failing end, and every slice port keeps its
+budget in all four placements. The RTL is frozen at commit eca9945 (run
+record `runs/rtl_freeze.rst`). Every open item is listed in `signoff/pending`
+with its figure and cause.
 
 ## RTL freeze and outline
 
@@ -33,79 +35,98 @@ level's floorplan and as goals of the limits (`runs/floorplan_fixed_outlines.rst
 
 ## Targets and results
 
-Every figure below comes from the layouts of commit f20406c (RTL freeze
-eca9945), built and signed off by one `make signoff SIGNOFF_FLAGS=--record`
-from a clean checkout; its run record is `runs/signoff_closure.rst`, and
-`runs/signoff.csv` holds the figures of both whole runs. CI builds the same
-layouts byte for byte (it passed in 1,034 s on commit b5cde99). "Whole
-sign-off" is that level's `signoff run`. Memory timing and power rest on typical-only SRAM
-views derated by 10%, so those figures are estimates.
+Every figure below comes from release 1.1, built from a clean checkout and
+signed off by one `make signoff SIGNOFF_FLAGS=--record` (run record
+`runs/release_1_1.rst`); `runs/signoff.csv` holds the figures of both whole
+runs. CI builds the same layouts byte for byte (it passed in 1,304 s on commit
+5c135e8, on a loaded machine). "Whole sign-off" is that level's
+`signoff run`. Memory timing and power rest on typical-only SRAM views
+derated by 10%, so those figures are estimates.
 
 | Target | Limit | Slice | Top | Run |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | PASS | OPEN (IR drop only, `tool:`) | whole sign-off |
-| Setup at SS, 714 ps, 5% OCV, 21 ps | WNS >= 0 | +23.3 ps | +24.6 ps | whole sign-off |
-| Hold, worst corner, 8 ps | WNS >= 0 | +11.7 ps (FF) | +0.8 ps (SS), +2.0 ps (FF) | whole sign-off |
-| Scan shift at 200 MHz | met | +1,753 ps setup | +1,981 ps setup | whole sign-off |
-| Clock slew at TT | at most 60 ps | 33.2 ps | 28.7 ps | whole sign-off |
-| Port skew of clk at SS | at most 35.7 ps | 7.0 ps | 24.2 ps | whole sign-off |
-| Flat timing across both levels, SS and FF, func and shift | no failing end in or across the slices | | none; across the slice pins at least +102.1 ps setup and +45.2 ps hold (the top's own port paths, judged by its sign-off, read down to -8.9 ps against the flat reference) | `make flat-timing` (`runs/flat_timing.rst`) |
-| Static IR drop | slice 1.0%, top 1.5%, both levels together 2.5% | 0.81% VDD, 0.63% VSS | sign-off 4.46% VDD, 3.07% VSS (open, point load); at most 1.02% with the load spread | whole sign-off; `make top-ir-spread` (see below) |
-| DRC | clean | pass (52 windows, and 52 more with `--seed 2`) | pass (311 of 1,554 windows) | whole sign-off |
-| Interconnect rules of the flow's deck over every shape | no M4.S.2 marker | none in M2 to M9 and V2 to V9; V1 stopped unfinished after 2.4 hours | none in M2 to M9 and V2 to V9; V1 stopped unfinished after 1.9 hours | `make slice-drc-full`, `make top-drc-full` (`runs/slice_pdn_bank_vias.rst`) |
+| Setup at SS, 714 ps, 5% OCV, 21 ps | WNS >= 0 | +24.8 ps | +18.3 ps | whole sign-off |
+| Hold, 8 ps | WNS >= 0, and at least +5 ps kept | +32.6 ps (SS), +7.1 ps (FF) | +22.7 ps (SS), +10.8 ps (FF) | whole sign-off (`runs/hold_margin.rst`) |
+| Scan shift at 200 MHz | met | +1,749 ps setup | +1,909 ps setup | whole sign-off |
+| Clock slew at TT | at most 60 ps | 33.3 ps | 26.0 ps | whole sign-off |
+| Port skew of clk at SS | at most 35.7 ps | 12.6 ps | 25.5 ps | whole sign-off |
+| Flat timing across both levels, SS and FF, func and shift | no failing end | | none; worst +6.5 ps setup (SS) and +9.8 ps hold (FF); across the slice pins at least +50.7 ps setup and +35.4 ps hold | `make flat-timing` (`runs/flat_timing.rst`) |
+| Slice registers against the top's, flat | within 10 ps at SS | | +4.1 to +5.6 ps at SS, +0.9 to +2.8 ps at FF | `make flat-timing` (`runs/top_clock_balance.rst`) |
+| Slice port budgets in all four placements | no bit below its budget | | none | `make port-budgets` (`runs/slice_port_budgets.rst`) |
+| Static IR drop | slice 1.0%, top 1.5%, both levels together 2.5% | 0.73% VDD, 0.55% VSS | sign-off 4.46% VDD, 3.07% VSS (open, point load); at most 1.02% with the load spread | whole sign-off; `make top-ir-spread` (see below) |
+| DRC | clean | pass (52 windows) | pass (311 of 1,554 windows) | whole sign-off |
+| Interconnect rules of the flow's deck over every shape | no M4.S.2 marker | none in M2 to M9 and V2 to V9 on the release 1.0 layout; V1 stopped unfinished after 2.4 hours | none in M2 to M9 and V2 to V9 on the release 1.0 layout; V1 stopped unfinished after 1.9 hours | `make slice-drc-full`, `make top-drc-full` (`runs/slice_pdn_bank_vias.rst`), not rerun on release 1.1 |
 | LVS | clean | pass | pass | whole sign-off |
 | Router violations | 0 | 0 | 0 | flow reports |
-| Equivalence of the routed netlist with the RTL | proved | proved | proved | whole sign-off; `make slice-equiv`, `make top-equiv` (`runs/top_equiv.rst`) |
+| Equivalence of the routed netlist with the RTL | proved | see below | see below | whole sign-off; `make slice-equiv`, `make top-equiv` |
 | Clock-domain crossings | every crossing listed and structured | pass | pass (447 crossings listed) | whole sign-off |
-| Slice utilization, routed | 63% | 63.0% | | floorplan check on the routed DEF |
+| Slice utilization, routed | 63% | 63.1% | | floorplan check on the routed DEF |
 | Channel between slices | at most 12 um | | 10.03 um | `make top-check` |
-| SLVT share | at most 32% | 10.2% | 6.7% | `scripts/slvt_share.py` on the final DEF |
+| SLVT share | at most 32% | 10.3% | 5.5% | `scripts/slvt_share.py` on the final DEF, in CI |
+| Spare cells in the spine | about 1% of its cells | | 270 cells in 18 groups (234 spares and 36 tie cells) | `make top-check` (`runs/top_spares.rst`) |
 | Velocity latency | at most 15 cycles | | 15 cycles | `make latency` |
 | Cycles per region block and slice | at most 27,033 | | 24,616 | testbench run `workload` |
 | Frame bus | exactly 3 cycles, exit below entry | | 3 cycles; pins aligned | every testbench run; `make top-check` |
-| Scan chains shifted through | every chain | 4 of 4 | 8 of 8 | `make scan-shift` |
+| Scan chains shifted through | every chain | 4 of 4 | 8 of 8 (the 36 spare flops stay off the chains) | `make scan-shift` |
 | Control outputs known after reset, four states | all | 4 of 4 | 5 of 5 | `make reset-xcheck` |
-| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30, 20 of 20 | 26 of 30, 17 of 20 | whole sign-off (`runs/slice_mutants_gating.rst`) |
+| Mutants caught | 85% of 30 and 70% of 20 | 28 of 30, 20 of 20 | 27 of 30, 17 of 20 | whole sign-off (`runs/top_bench_low_amplitude.rst`) |
 | Coverage, lines and branches | 90% | 100%, 100% | 99.5%, 99.4% | whole sign-off, and in CI |
-| Power at TT, sustained workload | | 219.8 mW | 913.5 mW for the block with its four slices | whole sign-off (estimate) |
+| Power at TT, sustained workload | | 219.9 mW | 914.2 mW for the block with its four slices | whole sign-off (estimate) |
 
 The top's static drop is the one item where the sign-off command cannot serve
 this design, and its rows in `signoff/pending` start with `tool:`. Sign-off
 sinks each slice's whole load (218.7 mW) at the middles of the slice's 29 M6
 pin straps, which cross the slice, so the top's grid delivers 312 mA per slice
 on one line and the slice pins read 4.46% on VDD and 3.07% on VSS. The slice's
-cells draw along the whole length of those straps. `make top-ir-spread` stands
+cells draw along the whole length of those straps. Sign-off 1.6d, tried again
+on the release 1.0 layout, gave the same figures. `make top-ir-spread` stands
 in: OpenROAD's drop analysis of the routed top with the straps of the slice
 abstract cut into 29 pieces, every instance at the power of the top's sign-off
-run and the supply at the same bump points (`runs/top_ir_spread.rst`). It
-reads at most 1.02% (VSS, north strip) and 0.30% / 0.33% at the slice pins.
-The bumps are 16 um pads at a pitch of 27.0 um both ways, in columns that
-alternate VDD and VSS, 104 on VDD and 91 on VSS.
+run and the supply at the same bump points (`runs/top_ir_spread.rst`). On
+release 1.1 it reads at most 1.02% (VSS, north strip) and 0.30% / 0.33% at
+the slice pins. The bumps are 16 um pads at a pitch of 27.0 um both ways, in
+columns that alternate VDD and VSS, 104 on VDD and 91 on VSS.
 
 The slice's own drop and the top's add up within 2.5% on each rail: at a
-slice's cells 0.30% + 0.81% = 1.11% on VDD and 0.33% + 0.63% = 0.96% on VSS,
-and the top's worst area added to the slice's worst gives 1.60% on VDD and
-1.65% on VSS (whole slice run and `make top-ir-spread`, both on commit
-f20406c).
+slice's cells 0.30% + 0.73% = 1.03% on VDD and 0.33% + 0.55% = 0.88% on VSS,
+and the top's worst area added to the slice's worst gives 1.56% on VDD and
+1.57% on VSS (whole slice run and `make top-ir-spread` of release 1.1).
+
+Equivalence has two parts. Sign-off's rtl check proves every output, clock,
+reset and memory pin of the routed netlist equal to the RTL, and the next
+state of 8,076 of the slice's 9,725 registers and 8,703 of the top's 8,762
+one by one. The rest (1,649 of 30,991 compare points of the slice and 59 of
+27,682 of the top) it does not prove, and they rest on 64 random runs of
+20,000 cycles without a difference. The project's own proof
+(`make slice-equiv`, `make top-equiv`, in CI) shows the routed netlist of each
+level equivalent to the RTL at every output and memory pin from reset, with
+the registers not paired one to one and with `scan_en` and `test_mode` at 0,
+which covers those registers through what they drive. Both proofs ended
+EQUIVALENT on the release 1.1 layouts, the top's with an unknown read in the
+RTL (past the end of the trackers' busy flags, which APB cannot reach) taken
+as any value (`runs/top_equiv.rst`).
 
 ## Open items
 
 | Item | Figure | Cause | Stand-in or next step |
 |---|---|---|---|
 | Top static IR drop (`tool:`) | 4.46% VDD, 3.07% VSS at the slice pins (limit 1.5%) | sign-off sinks each slice's load at the middles of its M6 pin straps | `make top-ir-spread`: at most 1.02%, 0.30% / 0.33% at the slice pins |
-| Slice mutants at a release | the top testbench alone catches 25 of 30 (83.3%, release bar 85%) in the mutant check of commit fde6dfb (`runs/top_bench_low_amplitude.rst`) | the slice's clock gating and accumulator writes are checked only by the slice testbench, an extra bench, and sign-off refuses a main bench that reaches inside the design (`runs/slice_mutants_gating.rst`) | the whole run counts both benches: 28 of 30 |
-| Slice port budgets in the flat design | 23 pin bits below the slice's own slack, every one still positive (at least +45.4 ps hold, +102.1 ps setup) | the flat design derates the top's part of the tree; one scan output ends in a falling-edge lockup latch | `make port-budgets`, `doc/integration.rst` |
-| Top's port paths in flat timing | 43 frame-bus outputs to -8.9 ps setup, 91 inputs to -2.3 ps hold | the flat run counts the port budgets from the mean arrival of all registers, the slices' too, 37 ps earlier than the top's own | judged by the top's own sign-off, which passes them (+47.6 ps output setup, +2.0 ps hold at FF) |
-| Top hold margin | +0.8 ps at SS, +2.0 ps at FF on `s_axis_tdata[69]` | the routed repair keeps 2 ps on its own extraction, which reads this input about 6 ps better than sign-off | passes; no ECO was needed |
-| Whole-layout DRC | device layers, V0 and M1 not run over every shape, V1 unfinished | the deck's device-layer and V1 rules run for an hour or more on a whole layout | sign-off's sampled windows (52 + 52 for the slice, 311 for the top) |
+| Slice mutants at a release | the top testbench alone catches 25 of 30 (83.3%, release bar 85%) in the release 1.1 run (`runs/release_1_1.rst`) | the slice's clock gating and accumulator writes are checked only by the slice testbench, an extra bench, and sign-off refuses a main bench that reaches inside the design (`runs/slice_mutants_gating.rst`); 17 and 31 change reset values that no output shows | the whole run counts both benches: 28 of 30 |
+| Whole-layout DRC | device layers, V0 and M1 not run over every shape, V1 unfinished | the deck's device-layer and V1 rules run for an hour or more on a whole layout | sign-off's sampled windows (52 for the slice, 311 for the top) |
 
-Release 1.0 is commit b5cde99, whose flow and layouts are those above (later
-commits change records and documents only). Sign-off's release bars refuse
-it at both levels (`runs/release_1_0.rst`): the slice on its mutant score by
-the top testbench alone (80%, at least 85%), and the top on the `tool:` IR
+Release 1.1 is commit 5c135e8. Against release 1.0 (commit b5cde99,
+`runs/release_1_0.rst`) it changes layout, constraints, budgets, tests and
+scripts only: flat timing judges every end from the top's own port reference,
+each slice's clock is balanced against the top's registers, the slice's port
+budgets are set per interface, both levels keep at least 5 ps of hold, the
+spine holds 270 spare cells, and the top testbench catches mutant 0. Sign-off's
+release bars still refuse both levels (`runs/release_1_1.rst`): the slice on
+its mutant score by the top testbench alone, and the top on the `tool:` IR
 item, which a release cannot leave open, and on the slice's release verdict.
-The hand-off views are built by `make handoff` from the layouts above, and the integration notes (`doc/integration.rst`) give
-the pin map, clock latency, port budgets, supply and what is an estimate.
+The hand-off views are built by `make handoff` from the same build, and the
+integration notes (`doc/integration.rst`) give the pin map, clock latency,
+port budgets, supply and what is an estimate.
 
 ## Sizing
 
@@ -128,13 +149,15 @@ from outside the repository but the ASAP7 kit in `$FLOW_HOME/platforms/asap7`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model checks, source, testbench, coverage and mutant checks of both levels, the flow of both levels through detailed routing with its gate on slack and router violations, floorplan, SLVT, equivalence and early sign-off checks, the scan shift and reset simulations of both netlists, and the velocity-latency test |
-| `make signoff` | both levels from a clean build to GDS, their whole sign-off runs, flat timing, the own checks, the spread drop check and the hand-off views; it runs outside CI, and `SIGNOFF_FLAGS=--record` records both runs |
+| `make signoff` | both levels from a clean build to GDS, their whole sign-off runs, flat timing, port budgets, the own checks, the spread drop check and the hand-off views; its last lines give each level's verdict and each script's result, and say signed off only where both levels say SIGNOFF PASS; it runs outside CI, and `SIGNOFF_FLAGS=--record` records both runs |
 | `make bench` | the eleven top testbench runs |
 | `make slice-final`, `make top-final` | each level's flow through detailed routing |
 | `make slice-gds`, `make top-gds` | the GDS of each level |
 | `make handoff` | for each level the GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and SDC by mode, with a manifest, in `build/handoff`; it runs `make liberty-check`, which compares the top's Liberty with static timing of the routed top |
 | `make integration` | the generated tables of `doc/integration.rst` (pin map, clock figures, slice port budgets in all four placements) and `make picture` |
-| `make flat-timing` | both levels timed as one design |
+| `make flat-timing`, `make flat-timing-check` | both levels timed as one design, each mode and corner in a session of its own, from the top's own port reference, failing on any failing end or a slice clock offset over 10 ps at SS; and the same on bad inputs, which must fail |
+| `make port-budgets` | every slice port bit in all four placements against the slice's own slack under its budget |
+| `make hold-gap HOLD_GAP_RUN=DIR` | the worst 100 hold ends of whole sign-off runs in DIR, timed by the layout's own timer |
 | `make scan-shift`, `make reset-xcheck` | the netlist simulations, with `-selftest` targets on bad inputs |
 | `make top-ir-spread` | the top's static drop with each slice's load spread over its pins |
 | `make top-equiv`, `make top-equiv-check` | the equivalence proof of the routed top, and the same proof of a netlist with one gate changed, which must be refuted |
