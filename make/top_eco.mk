@@ -192,3 +192,12 @@ eco-compare-check: $(ECO_LAYOUT)
 	    echo "eco-compare-check: FAIL, the $$bad copy passed"; exit 1; fi; \
 	  grep -E "^eco-compare: (components|net ).*(changed|not on)" $(ECO_DIR)/compare_bad/$$bad.log | head -2; \
 	  echo "eco-compare-check: the $$bad copy fails, as it must"; done
+
+# Flat timing of both levels on the ECO's layout, in a folder of its own
+.PHONY: eco-flat-timing
+eco-flat-timing: $(ECO_LAYOUT)
+	$(MAKE) flat-timing FLAT_TOP_NETLIST=$(ECO_DIR)/6_final.v FLAT_TOP_SPEF=$(ECO_DIR)/6_final.spef FLAT_DIR=$(ECO_DIR)/flat
+
+# everything that the ECO's sign-off reads
+.PHONY: eco-build
+eco-build: eco-src $(ECO_NETLIST) $(ECO_DIR)/6_final.gds

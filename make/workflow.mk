@@ -3,7 +3,7 @@
 CI_DIR := $(BUILD)/ci
 CI_CORES ?= 4
 
-.PHONY: ci ci-function ci-slice-function ci-top-function ci-checks ci-layout ci-slice-layout ci-top-layout ci-netlist top-equiv
+.PHONY: ci ci-function ci-slice-function ci-top-function ci-checks ci-layout ci-slice-layout ci-top-layout ci-netlist ci-eco top-equiv
 
 # equivalence of the top's routed netlist with its RTL, the slices compared at their pins
 top-equiv top-equiv-check: export RESULTS_DIR := $(TOP_DIR)/synth
@@ -66,7 +66,13 @@ ci-netlist: ci-layout
 	$(MAKE) scan-shift scan-shift-selftest
 	$(MAKE) reset-xcheck reset-xcheck-selftest
 
-ci: ci-checks ci-function ci-layout ci-netlist latency
+# ECO 1 on the top that CI routed: patched testbench, stage through routing, proofs
+ci-eco: ci-top-layout
+	$(MAKE) eco-bench eco-bench-frozen
+	$(MAKE) eco-layout eco-compare eco-compare-check
+	$(MAKE) eco-equiv eco-equiv-frozen
+
+ci: ci-checks ci-function ci-layout ci-netlist ci-eco latency
 	@echo "ci: all steps passed"
 
 # Hold slack of each level's layout timer against sign-off's, on the worst hold ends of
@@ -91,19 +97,21 @@ $(SLICE_DIR)/reports/hold_gap.txt $(TOP_DIR)/reports/hold_gap.txt: export GAP_CO
 	  GAP_REPORT=$@ GAP_SLOW_TABLE=$(HOLD_GAP_RUN)/$$level/timing/func/SS/sta.tsv GAP_FAST_TABLE=$(HOLD_GAP_RUN)/$$level/timing/func/FF/sta.tsv \
 	  $(call run_pnr,scripts/hold_gap.tcl,$*/logs/hold_gap.log); status=$$?; grep -E "^hold-gap" $*/logs/hold_gap.log; exit $$status
 
-# Sign-off of both levels from a clean build, then the own scripts. This runs
-# outside CI because each whole run takes about half an hour. SIGNOFF_FLAGS passes
-# options such as --record to both runs. The last lines give each level's verdict
-# as sign-off printed it and each script's result, and the design counts as signed
-# off only where every level says SIGNOFF PASS and every script passes.
+# Sign-off of both levels and of ECO 1 from a clean build, then the own scripts. This
+# runs outside CI because each whole run takes about half an hour. SIGNOFF_FLAGS passes
+# options such as --record to every run. The last lines give each run's verdict as
+# sign-off printed it and each script's result, and the design counts as signed off
+# only where every run says SIGNOFF PASS and every script passes.
 SIGNOFF_FLAGS ?=
-SIGNOFF_SCRIPTS := flat-timing port-budgets slice-check top-check latency scan-shift reset-xcheck top-ir-spread handoff
+SIGNOFF_SCRIPTS := flat-timing port-budgets slice-check top-check latency scan-shift reset-xcheck top-ir-spread handoff \
+  eco-flat-timing eco-compare eco-equiv
 .PHONY: signoff
 signoff:
 	$(MAKE) slice-handoff
 	$(MAKE) top-gds
+	$(MAKE) eco-build
 	@mkdir -p $(BUILD)/signoff_logs; summary=""; signed=yes; \
-	for level in sde_slice sde_top; do \
+	for level in sde_slice sde_top sde_top_eco; do \
 	  signoff run signoff/$$level.toml -j 8 $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff_logs/$$level.log; \
 	  verdict=$$(grep -E "^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)" $(BUILD)/signoff_logs/$$level.log | tail -1); \
 	  [ -n "$$verdict" ] || verdict="no verdict (the run stopped)"; \
@@ -116,5 +124,5 @@ signoff:
 	  summary="$$summary$$script: $$result (log in $(BUILD)/signoff_logs/$$script.log)\n"; \
 	done; \
 	printf "$$summary" | sed 's/^/signoff: /'; \
-	if [ $$signed = yes ]; then echo "signoff: signed off, every level says SIGNOFF PASS and every script passed"; \
+	if [ $$signed = yes ]; then echo "signoff: signed off, every run says SIGNOFF PASS and every script passed"; \
 	else echo "signoff: not signed off"; exit 1; fi
