@@ -222,8 +222,8 @@ reads zero.
    * - 0x000
      - ID
      - RO
-     - 0x53444501
-     - constant
+     - 0x53444501 (0x53444502 with ECO 1)
+     - constant, the revision in bits 7:0
    * - 0x004
      - CTRL
      - WO
@@ -256,7 +256,7 @@ reads zero.
      - RW
      - 0
      - bits 3:0 shift, 0 to 8. A write above 8 ends with ``pslverr`` and
-       changes nothing.
+       changes nothing (with ECO 1 it sets 8 and ends without ``pslverr``).
    * - 0x020
      - P_X01
      - RW
@@ -328,8 +328,9 @@ Errors
   come back from the core.
 
 Other rules
-  A SHIFT write whose whole 32-bit value is above 8 ends with ``pslverr``.
-  Writes to read-only registers are ignored without ``pslverr``.
+  A SHIFT write whose whole 32-bit value is above 8 ends with ``pslverr``
+  (with ECO 1 it is clamped, see below). Writes to read-only registers are
+  ignored without ``pslverr``.
   STATUS.COMMIT_BUSY covers only a COMMIT that you write, not the automatic
   resend after a reset. TRK_READ reads back the region of the last read that
   completed. A tracker access in the first few pclk cycles after a core reset
@@ -341,6 +342,39 @@ APB timing
   states. ``pready`` is low while the APB side is in reset, so an access that
   starts in the first cycles after ``presetn`` rises is held until the
   internal reset has ended and is then carried out.
+
+ECO 1
+-----
+
+ECO 1 changes two register behaviours as a metal-only change of release
+1.1's routed top. The slices, the trackers, the frame bus, every port, every
+other register and all timing stay as in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Release 1.1
+     - ECO 1 (release 1.2)
+   * - SHIFT write of 0 to 8
+     - written, no ``pslverr``
+     - written, no ``pslverr``
+   * - SHIFT write of 9 to 0xFFFFFFFF
+     - ends with ``pslverr``, SHIFT unchanged
+     - SHIFT set to 8, no ``pslverr``
+   * - read data of such a write
+     - zero
+     - zero
+   * - ID read
+     - 0x53444501
+     - 0x53444502
+
+Read ID to tell the builds apart. ``make`` builds release 1.1's database from
+the frozen RTL (``build/sde_top``), and ``make eco-build`` builds ECO 1 on top
+of it from the patches in ``eco/`` (``build/eco_1``). The hand-off views of
+``make handoff`` are release 1.1's. A COMMIT after a clamped write sends
+shift 8 with the bundle, and the blocks that use that bundle are solved with
+shift 8.
 
 Resets
 ------
