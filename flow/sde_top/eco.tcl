@@ -89,9 +89,25 @@ proc eco_gate {inst_name inputs output} {
   lappend ::spares_used $inst_name
 }
 
+# Print the worst setup path at SS and hold path at FF into the D inputs of
+# the registers that the ECO changes.
+proc report_endpoints {label} {
+  set nets [get_nets $::eco_endpoint_nets]
+  foreach {corner delay} {slow max fast min} {
+    set paths [find_timing_paths -through $nets -path_delay $delay -corner $corner -group_path_count 100 -endpoint_path_count 1]
+    foreach path $paths {
+      puts [format "eco %s %s %s: %s %.1f ps" $label $corner [expr {$delay eq "max" ? "setup" : "hold"}] \
+        [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    }
+  }
+}
+
 # apply the edits
-global_route -start_incremental
 source [file join eco $eco_name.tcl]
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_endpoints before
+global_route -start_incremental
+eco_apply
 set touched [lsort -unique $touched]
 puts "eco: [llength $spares_used] spares used: [join $spares_used {, }]"
 puts "eco: [llength $touched] nets touched: [join $touched {, }]"
@@ -144,4 +160,5 @@ foreach corner {slow fast} {
   read_spef -corner $corner $results/6_final.spef
 }
 report_stage_timing 6_final
+report_endpoints after
 report_design_area
