@@ -371,8 +371,8 @@ other register and all timing stay as in release 1.1.
 
 Read ID to tell the builds apart. ``make`` builds release 1.1's database from
 the frozen RTL (``build/sde_top``), and ``make eco-build`` builds ECO 1 on top
-of it from the patches in ``eco/`` (``build/eco_1``). The hand-off views of
-``make handoff`` are release 1.1's. A COMMIT after a clamped write sends
+of it from the patches in ``eco/`` (``build/eco_1``). ``make handoff`` writes
+release 1.1's hand-off views and ``make eco-handoff`` those of ECO 1. A COMMIT after a clamped write sends
 shift 8 with the bundle, and the blocks that use that bundle are solved with
 shift 8.
 

@@ -66,6 +66,9 @@ Building and checking
      - proves the ECO's routed netlist equivalent to the patched RTL
    * - ``make eco-flat-timing``
      - flat timing of both levels on the ECO's layout
+   * - ``make eco-handoff``
+     - the hand-off views of the ECO's top with release 1.1's slice, in
+       ``build/handoff_eco_1``
    * - ``signoff run signoff/sde_top_eco.toml``
      - the ECO's whole sign-off, with a ``[frozen]`` table against release
        1.1's routed top

@@ -120,14 +120,14 @@ $(ECO_DIR)/%: export NUM_CORES := $(TOP_THREADS)
 $(ECO_DIR)/%: export RESULTS_DIR := $(ECO_DIR)
 $(ECO_DIR)/%: export REPORTS_DIR := $(ECO_DIR)/reports
 $(ECO_DIR)/%: export LOG_DIR := $(ECO_DIR)/logs
-$(ECO_DIR)/6_final.odb: export DESIGN_NAME := $(TOP)
-$(ECO_DIR)/6_final.odb: export ECO_NAME := $(ECO)
-$(ECO_DIR)/6_final.odb: export SDC_FILE := $(TOP_SDC)
-$(ECO_DIR)/6_final.odb: export LIB_FILES := $(STD_LIB_FILES) $(foreach macro,$(TOP_MACROS),$(LIB_DIR)/$(macro).lib) $(TOP_SLICE_LIB)
-$(ECO_DIR)/6_final.odb: export SLOW_LIB_FILES := $(STD_LIB_FILES) $(foreach macro,$(TOP_MACROS),$(LIB_DIR)/$(macro).lib) $(TOP_SLICE_LIB)
-$(ECO_DIR)/6_final.odb: export FAST_LIB_FILES := $(TOP_FAST_LIB_FILES)
-$(ECO_DIR)/6_final.odb: export DONT_USE_CELLS := $(LAYOUT_DONT_USE)
-$(ECO_DIR)/6_final.odb: export SCAN_CHAINS := 8
+$(ECO_DIR)/%: export DESIGN_NAME := $(TOP)
+$(ECO_DIR)/%: export ECO_NAME := $(ECO)
+$(ECO_DIR)/%: export SDC_FILE := $(TOP_SDC)
+$(ECO_DIR)/%: export LIB_FILES := $(STD_LIB_FILES) $(foreach macro,$(TOP_MACROS),$(LIB_DIR)/$(macro).lib) $(TOP_SLICE_LIB)
+$(ECO_DIR)/%: export SLOW_LIB_FILES := $(STD_LIB_FILES) $(foreach macro,$(TOP_MACROS),$(LIB_DIR)/$(macro).lib) $(TOP_SLICE_LIB)
+$(ECO_DIR)/%: export FAST_LIB_FILES := $(TOP_FAST_LIB_FILES)
+$(ECO_DIR)/%: export DONT_USE_CELLS := $(LAYOUT_DONT_USE)
+$(ECO_DIR)/%: export SCAN_CHAINS := 8
 
 $(ECO_DIR)/stamps/layout: FORCE
 	$(call stamp,$(ECO_START).def eco/$(ECO).tcl flow/$(TOP)/eco.tcl flow/$(TOP)/setup.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB),$(PNR_VERSION) $(STD_LIB_FILES) $(LAYOUT_DONT_USE))
@@ -201,3 +201,8 @@ eco-flat-timing: $(ECO_LAYOUT)
 # everything that the ECO's sign-off reads
 .PHONY: eco-build
 eco-build: eco-src $(ECO_NETLIST) $(ECO_DIR)/6_final.gds
+
+# Hand-off views of the ECO's top beside release 1.1's slice, in a folder of their own
+.PHONY: eco-handoff
+eco-handoff: $(ECO_LAYOUT)
+	$(MAKE) handoff HANDOFF_TOP=$(ECO_DIR) HANDOFF_DIR=$(BUILD)/handoff_$(ECO)
