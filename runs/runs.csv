@@ -47,3 +47,6 @@ slice_port_budgets,sde_slice,sign-off (timing),24.8,0.0,7.1,0,0,7702,50782
 hold_margin,sde_top,sign-off (timing),18.3,0.0,10.8,0,0,6094,37325
 release_1_1,sde_slice,sign-off (whole),24.8,0.0,7.1,0,0,7702,50782
 release_1_1,sde_top,sign-off (whole),18.3,0.0,10.8,0,0,6094,37325
+release_1_1,sde_slice,sign-off (release),24.8,0.0,7.1,0,0,7702,50782
+release_1_1,sde_top,sign-off (release),18.3,0.0,10.8,0,0,6094,37325
+eco_1,sde_top,ECO routed (flow timing),8.1,0.0,11.0,0,0,6094,37325
