@@ -148,8 +148,8 @@ from outside the repository but the ASAP7 kit in `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model checks, source, testbench, coverage and mutant checks of both levels, the flow of both levels through detailed routing with its gate on slack and router violations, floorplan, SLVT, equivalence and early sign-off checks, the scan shift and reset simulations of both netlists, and the velocity-latency test |
-| `make signoff` | both levels from a clean build to GDS, their whole sign-off runs, flat timing, port budgets, the own checks, the spread drop check and the hand-off views; its last lines give each level's verdict and each script's result, and say signed off only where both levels say SIGNOFF PASS; it runs outside CI, and `SIGNOFF_FLAGS=--record` records both runs |
+| `make ci` | the test command: model checks, source, testbench, coverage and mutant checks of both levels, the flow of both levels through detailed routing with its gate on slack and router violations, floorplan, SLVT, equivalence and early sign-off checks, the scan shift and reset simulations of both netlists, the velocity-latency test, and ECO 1: its patched testbench on the patched and the frozen RTL, its stage through routing, its layout comparison and both its proofs |
+| `make signoff` | both levels from a clean build to GDS and then ECO 1, the whole sign-off runs of the slice, the top and the ECO, flat timing of the release and of the ECO, port budgets, the own checks, the spread drop check, the ECO's comparison and proof, and the hand-off views; its last lines give each run's verdict and each script's result, and say signed off only where every run says SIGNOFF PASS; it runs outside CI, and `SIGNOFF_FLAGS=--record` records every run |
 | `make bench` | the eleven top testbench runs |
 | `make slice-final`, `make top-final` | each level's flow through detailed routing |
 | `make slice-gds`, `make top-gds` | the GDS of each level |
@@ -164,6 +164,7 @@ from outside the repository but the ASAP7 kit in `$FLOW_HOME/platforms/asap7`.
 | `make slice-drc-full`, `make top-drc-full` | the flow's KLayout deck, section by section from M2 to V9, over every shape of a level's GDS (a diagnostic; most sections take minutes, V1 over two hours) |
 | `make slice-check`, `make top-check` | floorplan and scan checks of a placed level |
 | `make cases` | regenerate the test cases from the reference model |
+| `make eco-build`, `make eco-bench`, `make eco-layout`, `make eco-compare`, `make eco-equiv`, `make eco-handoff` | ECO 1 on release 1.1's routed top: the patched copy, its testbench, the metal-only stage, its comparison with release 1.1, its proof and its hand-off views (`eco/README.rst`) |
 
 `build/` holds every generated file and is never committed. The documents are
 in `doc/`: the specification, the interface guide, the floorplan guide, the
