@@ -35,8 +35,10 @@ Files
 The stage itself is ``flow/sde_top/eco.tcl``. It reads release 1.1's routed
 and filled database, applies the edits with spare cells of the spine only,
 takes up the wires of every net whose pins changed, routes them again and
-writes the layout, netlist and parasitics. It stops if a cell would be added
-or an input of a used spare left on its tie.
+writes the layout, netlist and parasitics. It stops if a cell would be added,
+a spare used twice, a gate of the design taken as a spare or an input of a
+used spare left on its tie, and ``make eco-layout-check`` shows each of the
+last three refusals on a bad edit file in ``tests/eco_stage``.
 
 Building and checking
 ---------------------

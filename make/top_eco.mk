@@ -206,3 +206,25 @@ eco-build: eco-src $(ECO_NETLIST) $(ECO_DIR)/6_final.gds
 .PHONY: eco-handoff
 eco-handoff: $(ECO_LAYOUT)
 	$(MAKE) handoff HANDOFF_TOP=$(ECO_DIR) HANDOFF_DIR=$(BUILD)/handoff_$(ECO)
+
+# The stage's own refusals, each on a bad edit file in a folder of its own: a spare
+# wired twice, a spare input left on its tie and a design gate taken as a spare.
+.PHONY: eco-layout-check
+eco-layout-check: export DESIGN_NAME := $(TOP)
+eco-layout-check: export SDC_FILE := $(TOP_SDC)
+eco-layout-check: export LIB_FILES := $(STD_LIB_FILES) $(foreach macro,$(TOP_MACROS),$(LIB_DIR)/$(macro).lib) $(TOP_SLICE_LIB)
+eco-layout-check: export SLOW_LIB_FILES := $(STD_LIB_FILES) $(foreach macro,$(TOP_MACROS),$(LIB_DIR)/$(macro).lib) $(TOP_SLICE_LIB)
+eco-layout-check: export FAST_LIB_FILES := $(TOP_FAST_LIB_FILES)
+eco-layout-check: export DONT_USE_CELLS := $(LAYOUT_DONT_USE)
+eco-layout-check: export SCAN_CHAINS := 8
+eco-layout-check: export NUM_CORES := $(TOP_THREADS)
+eco-layout-check: $(ECO_START).odb
+	@for check in reused_spare tied_input not_spare; do \
+	  case $$check in reused_spare) says="used twice";; tied_input) says="left on its tie";; not_spare) says="is not a spare";; esac; \
+	  dir=$(ECO_DIR)/stage_check/$$check; rm -rf $$dir; mkdir -p $$dir; cp $(ECO_START).odb $$dir/6_final_start.odb; \
+	  if RESULTS_DIR=$$dir REPORTS_DIR=$$dir ECO_NAME=../tests/eco_stage/$$check \
+	    $(call run_pnr,flow/$(TOP)/eco.tcl,$$dir/eco.log); then \
+	    echo "eco-layout-check: FAIL, the edits $$check passed the stage"; exit 1; fi; \
+	  grep -m 1 "eco: .*$$says" $$dir/eco.log || { echo "eco-layout-check: FAIL, $$check did not stop with '$$says'"; exit 1; }; \
+	  echo "eco-layout-check: the edits $$check stop the stage, as they must"; \
+	done

@@ -69,7 +69,7 @@ ci-netlist: ci-layout
 # ECO 1 on the top that CI routed: patched testbench, stage through routing, proofs
 ci-eco: ci-top-layout
 	$(MAKE) eco-bench eco-bench-frozen
-	$(MAKE) eco-layout eco-compare eco-compare-check
+	$(MAKE) eco-layout eco-compare eco-compare-check eco-layout-check
 	$(MAKE) eco-equiv eco-equiv-frozen
 
 ci: ci-checks ci-function ci-layout ci-netlist ci-eco latency
