@@ -27,3 +27,17 @@ sde_top,setup_slack_ns,0.018314
 sde_top,synth_cells,27046
 sde_top,timed_endpoints,37813
 sde_top,wire_length_um,513199
+sde_top_eco,bench_region_cycles,24616
+sde_top_eco,cell_area_um2,6093.51
+sde_top_eco,core_area_um2,148727
+sde_top_eco,die_area_um2,148727
+sde_top_eco,excepted_endpoints,2418
+sde_top_eco,exceptions,12
+sde_top_eco,hold_slack_ns,0.010775
+sde_top_eco,max_delays_ns,15.714
+sde_top_eco,period_ns,0.714
+sde_top_eco,power_mw,914.163
+sde_top_eco,setup_slack_ns,0.01885
+sde_top_eco,synth_cells,27199
+sde_top_eco,timed_endpoints,37813
+sde_top_eco,wire_length_um,513261
