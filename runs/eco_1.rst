@@ -264,8 +264,8 @@ rerouted. The goals of the ECO passed:
    goals hold_slack_ns pass 0.010775 (at least 0.0098)
 
 The mutants drawn from the patched RTL are caught as in release 1.1 (27 of
-30 and 17 of 20), coverage is 99.5% of lines and 99.4% of branches with the new lines, and power is 914.2 mW
-at TT (estimate), as for release 1.1. In the same run ``make eco-compare``,
+30 and 17 of 20), coverage is 99.5% of lines and 99.4% of branches with the
+new lines, and power is 914.2 mW at TT (estimate), as for release 1.1. In the same run ``make eco-compare``,
 ``make eco-equiv`` and ``make eco-flat-timing`` passed.
 
 What failed or went unchecked

@@ -13,14 +13,20 @@ from north to south through three pipeline stations.
 
 ![Routed top level, drawn by `make picture`](doc/images/sde_top_layout.png)
 
-**Sign-off status.** Release 1.1 is commit 5c135e8. Its slice is signed
-off: the whole run says SIGNOFF PASS. The top's whole run is OPEN on static
-IR drop alone, an item where the sign-off command cannot serve this design
-(see below); every other check of the top passes, levels included. Flat
-timing of both levels has no failing end, and every slice port keeps its
-budget in all four placements. The RTL is frozen at commit eca9945 (run
-record `runs/rtl_freeze.rst`). Every open item is listed in `signoff/pending`
-with its figure and cause.
+**Sign-off status.** Release 1.2 is commit 0a4c30e: release 1.1 (commit
+5c135e8) with ECO 1, a metal-only change of the top that clamps SHIFT writes
+above 8 to 8 and sets the ID revision to 2 (see the interface guide, section
+ECO 1). One `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of
+that commit rebuilt release 1.1 byte for byte and then the ECO, and ran every
+whole sign-off (`runs/release_1_2.rst`). The slice is signed off: its whole
+run says SIGNOFF PASS. The whole runs of release 1.1's top and of the ECO's
+top are OPEN on static IR drop alone, an item where the sign-off command
+cannot serve this design (see below); every other check passes, levels
+included. Flat timing of both levels, on release 1.1's top and on the ECO's,
+has no failing end, and every slice port keeps its budget in all four
+placements. The RTL is frozen at commit eca9945 (run record
+`runs/rtl_freeze.rst`), and the ECO's RTL change is a patch in `eco/`. Every
+open item is listed in `signoff/pending` with its figure and cause.
 
 ## RTL freeze and outline
 
@@ -35,13 +41,14 @@ level's floorplan and as goals of the limits (`runs/floorplan_fixed_outlines.rst
 
 ## Targets and results
 
-Every figure below comes from release 1.1, built from a clean checkout and
-signed off by one `make signoff SIGNOFF_FLAGS=--record` (run record
-`runs/release_1_1.rst`); `runs/signoff.csv` holds the figures of both whole
-runs. CI builds the same layouts byte for byte (it passed in 1,304 s on commit
-5c135e8, on a loaded machine). "Whole sign-off" is that level's
-`signoff run`. Memory timing and power rest on typical-only SRAM views
-derated by 10%, so those figures are estimates.
+Every figure below is release 1.1's, from its whole runs (`runs/release_1_1.rst`),
+and release 1.2's `make signoff` gave the same figures on the same layouts.
+The slice of release 1.2 is release 1.1's. Its top is the ECO's, whose own
+figures are in the next section and differ from the top column below only
+where that section says. `runs/signoff.csv` holds the figures of the three
+whole runs. CI builds the same layouts byte for byte. "Whole sign-off" is
+that level's `signoff run`. Memory timing and power rest on typical-only SRAM
+views derated by 10%, so those figures are estimates.
 
 | Target | Limit | Slice | Top | Run |
 |---|---|---|---|---|
@@ -107,11 +114,47 @@ EQUIVALENT on the release 1.1 layouts, the top's with an unknown read in the
 RTL (past the end of the trackers' busy flags, which APB cannot reach) taken
 as any value (`runs/top_equiv.rst`).
 
+## ECO 1 and release 1.2
+
+ECO 1 is a scripted stage on release 1.1's routed and filled top
+(`flow/sde_top/eco.tcl` with the edits of `eco/eco_1.tcl`). It rewires six
+spare cells of the group beside the APB registers and seven existing cells,
+and routes the 17 nets whose pins changed again (`runs/eco_1.rst`). Its
+sign-off configuration `signoff/sde_top_eco.toml` includes the top's locked
+limits and freezes release 1.1's ports, pins, pin order, outline,
+placement, base layers, clock tree and every layer from V7 up. Figures below
+come from the ECO's whole run in release 1.2's `make signoff` unless the run
+column says otherwise.
+
+| Target | Limit or goal | ECO 1 | Release 1.1's top | Run |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | OPEN (IR drop only, `tool:`) | OPEN (IR drop only, `tool:`) | whole sign-off |
+| Frozen: ports, pins, pin order, outline, placement, base layers, clock tree, V7 to Pad | unchanged | unchanged (13 of 13) | | whole sign-off |
+| Cells added, removed, moved, resized | 0 | 0, 0, 0, 0 | | whole sign-off |
+| Nets rerouted | at most 30 | 20 (17 touched, 3 neighbours) | | whole sign-off; `make eco-compare` |
+| Spare cells used | | 6 of group 0 | | `make eco-compare` |
+| Setup at SS | within 1 ps of release 1.1 | +18.9 ps | +18.3 ps | whole sign-off |
+| Hold at FF (SS) | within 1 ps of release 1.1 | +10.8 ps (+22.7 ps) | +10.8 ps (+22.7 ps) | whole sign-off |
+| Flat timing, SS and FF, func and shift | no failing end | none; worst +6.5 ps setup, +9.8 ps hold | the same | `make eco-flat-timing` |
+| Routed netlist against the patched RTL | proved | EQUIVALENT | | `make eco-equiv` |
+| Release 1.1's netlist against the patched RTL | refuted | NOT-EQUIVALENT at `apb_prdata[0]` | | `make eco-equiv-frozen` (in CI) |
+| Patched testbench | every run passes, the changed runs fail on release 1.1's RTL | 12 of 12; `apb_reset` and `shift_clamp` fail on the frozen RTL | | `make eco-bench`, `make eco-bench-frozen` (in CI) |
+| Mutants caught | 85% of 30 and 70% of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | whole sign-off |
+| Coverage, lines and branches | 90% | 99.5%, 99.4% | 99.5%, 99.4% | whole sign-off |
+| DRC, LVS, router violations | clean | pass, pass, 0 | pass, pass, 0 | whole sign-off; flow reports |
+| Power at TT, sustained workload | | 914.2 mW | 914.2 mW | whole sign-off (estimate) |
+
+The release bars of sign-off refuse release 1.2 as they refuse release 1.1
+(`runs/release_1_2.rst`). CI runs the patched testbench, the ECO stage
+through routing, its comparison with release 1.1 and both proofs, and
+`make signoff` runs the ECO's whole sign-off and flat timing on its layout.
+`make eco-handoff` writes the hand-off views of the ECO's top.
+
 ## Open items
 
 | Item | Figure | Cause | Stand-in or next step |
 |---|---|---|---|
-| Top static IR drop (`tool:`) | 4.46% VDD, 3.07% VSS at the slice pins (limit 1.5%) | sign-off sinks each slice's load at the middles of its M6 pin straps | `make top-ir-spread`: at most 1.02%, 0.30% / 0.33% at the slice pins |
+| Top static IR drop (`tool:`), release 1.1 and ECO 1 | 4.46% VDD, 3.07% VSS at the slice pins (limit 1.5%) in both whole runs | sign-off sinks each slice's load at the middles of its M6 pin straps | `make top-ir-spread`: at most 1.02%, 0.30% / 0.33% at the slice pins, on release 1.1's grid and cells, which the ECO keeps |
 | Slice mutants at a release | the top testbench alone catches 25 of 30 (83.3%, release bar 85%) in the release 1.1 run (`runs/release_1_1.rst`) | the slice's clock gating and accumulator writes are checked only by the slice testbench, an extra bench, and sign-off refuses a main bench that reaches inside the design (`runs/slice_mutants_gating.rst`); 17 and 31 change reset values that no output shows | the whole run counts both benches: 28 of 30 |
 | Whole-layout DRC | device layers, V0 and M1 not run over every shape, V1 unfinished | the deck's device-layer and V1 rules run for an hour or more on a whole layout | sign-off's sampled windows (52 for the slice, 311 for the top) |
 
