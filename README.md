@@ -46,7 +46,8 @@ and release 1.2's `make signoff` gave the same figures on the same layouts.
 The slice of release 1.2 is release 1.1's. Its top is the ECO's, whose own
 figures are in the next section and differ from the top column below only
 where that section says. `runs/signoff.csv` holds the figures of the three
-whole runs. CI builds the same layouts byte for byte. "Whole sign-off" is
+whole runs. CI builds the same layouts byte for byte, and passed in 690 s
+on commit a2dd5e5 with an empty HOME, ECO 1 included. "Whole sign-off" is
 that level's `signoff run`. Memory timing and power rest on typical-only SRAM
 views derated by 10%, so those figures are estimates.
 
@@ -144,8 +145,10 @@ column says otherwise.
 | DRC, LVS, router violations | clean | pass, pass, 0 | pass, pass, 0 | whole sign-off; flow reports |
 | Power at TT, sustained workload | | 914.2 mW | 914.2 mW | whole sign-off (estimate) |
 
-The release bars of sign-off refuse release 1.2 as they refuse release 1.1
-(`runs/release_1_2.rst`). CI runs the patched testbench, the ECO stage
+The ECO's release run fails on the `tool:` IR item alone, which a release
+cannot leave open, and the slice of release 1.2 keeps release 1.1's release
+verdict, which fails on its mutant score by the top testbench alone, so
+sign-off's release bars still refuse release 1.2 (`runs/release_1_2.rst`). CI runs the patched testbench, the ECO stage
 through routing, its comparison with release 1.1 and both proofs, and
 `make signoff` runs the ECO's whole sign-off and flat timing on its layout.
 `make eco-handoff` writes the hand-off views of the ECO's top.
