@@ -106,6 +106,9 @@ The stage (``make eco-layout``, ``flow/sde_top/eco.tcl``) reads release
 1.1's routed and filled database, applies the edits, takes up the wires of
 the 17 nets whose pins changed (five of them new) and routes them again by
 global routing and the detailed router. It took 16 seconds on 6 threads.
+No cell moved, so the fill of release 1.1 stays as it is and no filler is
+placed again. Extraction, the netlist, the DEF and the GDS follow as in the
+top's final stage.
 
 .. code-block:: text
 
@@ -273,6 +276,11 @@ What failed or went unchecked
 
 * The first proof, with release 1.1's synthesis hints, was inconclusive
   (above).
+* The cones were found and mapped onto the spares by reading the RTL
+  difference and release 1.1's netlist, and the edits were written by hand
+  into ``eco/eco_1.tcl``. No script derives them from the patched netlist;
+  the proof against the patched RTL and the refutation of release 1.1's
+  netlist are what check them.
 * The own scripts that expect the old ID (``make reset-xcheck`` and the
   spine's unit test) run on release 1.1's netlist and RTL, not on the ECO's.
   ``make scan-shift`` was not run on the ECO's netlist, whose scan chains
