@@ -68,6 +68,8 @@ Building and checking
      - proves the ECO's routed netlist equivalent to the patched RTL
    * - ``make eco-flat-timing``
      - flat timing of both levels on the ECO's layout
+   * - ``make eco-scan-shift``
+     - scan shift through every chain of the ECO's netlist
    * - ``make eco-handoff``
      - the hand-off views of the ECO's top with release 1.1's slice, in
        ``build/handoff_eco_1``

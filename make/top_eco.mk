@@ -228,3 +228,8 @@ eco-layout-check: $(ECO_START).odb
 	  grep -m 1 "eco: .*$$says" $$dir/eco.log || { echo "eco-layout-check: FAIL, $$check did not stop with '$$says'"; exit 1; }; \
 	  echo "eco-layout-check: the edits $$check stop the stage, as they must"; \
 	done
+
+# Scan shift through every chain of the ECO's netlist, in a folder of its own
+.PHONY: eco-scan-shift
+eco-scan-shift: $(ECO_LAYOUT)
+	$(MAKE) scan-shift-top VERIFY_TOP_NETLIST=$(ECO_DIR)/6_final.v VERIFY_DIR=$(ECO_DIR)/verif_scan

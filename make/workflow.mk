@@ -104,7 +104,7 @@ $(SLICE_DIR)/reports/hold_gap.txt $(TOP_DIR)/reports/hold_gap.txt: export GAP_CO
 # only where every run says SIGNOFF PASS and every script passes.
 SIGNOFF_FLAGS ?=
 SIGNOFF_SCRIPTS := flat-timing port-budgets slice-check top-check latency scan-shift reset-xcheck top-ir-spread handoff \
-  eco-flat-timing eco-compare eco-equiv
+  eco-flat-timing eco-compare eco-equiv eco-scan-shift
 .PHONY: signoff
 signoff:
 	$(MAKE) slice-handoff

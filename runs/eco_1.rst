@@ -283,8 +283,10 @@ What failed or went unchecked
   netlist are what check them.
 * The own scripts that expect the old ID (``make reset-xcheck`` and the
   spine's unit test) run on release 1.1's netlist and RTL, not on the ECO's.
-  ``make scan-shift`` was not run on the ECO's netlist, whose scan chains
-  are release 1.1's wire for wire.
+* ``make eco-scan-shift`` shifts through all 8 chains of the ECO's netlist
+  with the slices' netlists (0 wrong, 0 unknown). It was written after
+  release 1.2's ``make signoff`` and ran in the development build; later
+  ``make signoff`` runs include it.
 * ``make handoff`` still writes release 1.1's views. ``make eco-handoff``
   writes the same 25 files for the ECO's top beside release 1.1's slice in
   ``build/handoff_eco_1``, and its Liberty check passed at SS, TT and FF

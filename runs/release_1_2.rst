@@ -116,8 +116,9 @@ What was not run
 * ``make top-ir-spread`` ran on release 1.1's top in this run, not on the
   ECO's, whose grid and cells are the same.
 * ``make scan-shift`` and ``make reset-xcheck`` ran on release 1.1's
-  netlists. The ECO leaves the scan chains wire for wire as they were, but its
-  netlist was not shifted through. The reset check's testbench expects the old
-  ID, so it cannot run on the ECO's RTL as it stands.
+  netlists. The ECO's netlist was shifted through afterwards, outside this
+  run (``make eco-scan-shift``, 8 of 8 chains, ``runs/eco_1.rst``). The reset
+  check's testbench expects the old ID, so it cannot run on the ECO's RTL as
+  it stands.
 * The hand-off of ``make signoff`` is release 1.1's. ``make eco-handoff``
   was run in the development build only.
