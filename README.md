@@ -142,6 +142,7 @@ column says otherwise.
 | Patched testbench | every run passes, the changed runs fail on release 1.1's RTL | 12 of 12; `apb_reset` and `shift_clamp` fail on the frozen RTL | | `make eco-bench`, `make eco-bench-frozen` (in CI) |
 | Mutants caught | 85% of 30 and 70% of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | whole sign-off |
 | Coverage, lines and branches | 90% | 99.5%, 99.4% | 99.5%, 99.4% | whole sign-off |
+| Scan chains shifted through | every chain | 8 of 8 | 8 of 8 | `make eco-scan-shift` (development build, after the release run), `make scan-shift` |
 | DRC, LVS, router violations | clean | pass, pass, 0 | pass, pass, 0 | whole sign-off; flow reports |
 | Power at TT, sustained workload | | 914.2 mW | 914.2 mW | whole sign-off (estimate) |
 
