@@ -46,8 +46,8 @@ and release 1.2's `make signoff` gave the same figures on the same layouts.
 The slice of release 1.2 is release 1.1's. Its top is the ECO's, whose own
 figures are in the next section and differ from the top column below only
 where that section says. `runs/signoff.csv` holds the figures of the three
-whole runs. CI builds the same layouts byte for byte, and passed in 690 s
-on commit a2dd5e5 with an empty HOME, ECO 1 included. "Whole sign-off" is
+whole runs. CI builds the same layouts byte for byte, and passed in 575 s
+on commit 544c3e6 with an empty HOME, ECO 1 included. "Whole sign-off" is
 that level's `signoff run`. Memory timing and power rest on typical-only SRAM
 views derated by 10%, so those figures are estimates.
 
