@@ -19,7 +19,7 @@ package sde_tb_pkg;
   localparam logic [11:0] REG_TRK_DATA_LO = 12'h048;
   localparam logic [11:0] REG_TRK_DATA_HI = 12'h04C;
 
-  localparam logic [31:0] ID_VALUE = 32'h5344_4501;
+  localparam logic [31:0] ID_VALUE = 32'h5344_4502;
 
   // register fields
   localparam int CTRL_COMMIT = 0;
@@ -35,6 +35,7 @@ package sde_tb_pkg;
   localparam int ERROR_SHORT_BLOCK = 0;
   localparam int ERROR_LONG_BLOCK = 1;
   localparam int ERROR_REGION_RANGE = 2;
+  localparam logic [31:0] SHIFT_LIMIT = 32'd8;
 
   // settings registers in the order of settings.hex, with their used bits
   localparam logic [11:0] SETTINGS_ADDR [7] = '{
@@ -43,6 +44,7 @@ package sde_tb_pkg;
   localparam logic [31:0] SETTINGS_MASK [7] = '{
     32'hFFFF_FFFF, 32'h0000_FFFF, 32'h0000_000F, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF
   };
+  localparam int SETTINGS_SHIFT = 2;
 
   // block and record sizes
   localparam int BLOCK_BEATS = 1024;
