@@ -86,7 +86,8 @@
       "+test=malformed",
       "+test=same_region",
       "+test=flags",
-      "+test=weak_flow"
+      "+test=weak_flow",
+      "+test=shift_clamp"
     ],
     "timescale": "1ns/1ps"
   },

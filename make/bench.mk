@@ -5,7 +5,7 @@ BENCH_TOP := sde_tb
 BENCH_SOURCES := $(shell python3 flow/common/rtl_files.py sde_top) $(sort $(wildcard models/*.v)) \
   tb/sde_tb_pkg.sv tb/sde_tb_fbus.sv tb/sde_tb.sv
 BENCH_BIN := $(BENCH_DIR)/obj/V$(BENCH_TOP)
-BENCH_RUNS := workload core_reset apb_reset backpressure settings tracker saturation malformed same_region flags weak_flow
+BENCH_RUNS := workload core_reset apb_reset backpressure settings tracker saturation malformed same_region flags weak_flow shift_clamp
 BENCH_SEED ?= 1
 BENCH_PERIOD_NS := 0.714
 BENCH_THREADS ?= 2

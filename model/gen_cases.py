@@ -326,6 +326,16 @@ def case_weak_flow():
     return case
 
 
+def case_shift_clamp():
+    # Solve at shift 8, the value that a SHIFT write above 8 leaves.
+    rng = np.random.default_rng(1101)
+    case = Case("shift_clamp", solver_settings(floor=0x1_4000_0000, shift=8, scale=64))
+    velocities = ((7.0, 2.5), (-10.0, 4.0), (4.5, -6.5), (-2.0, -3.0))
+    for region, (vx, vz) in zip((33, 2081, 4129, 6142), velocities):
+        case.add_block(region, flow_block(rng, vx, vz, 5000, 100))
+    return case
+
+
 CASES = {
     "basic": case_basic,
     "workload": case_workload,
@@ -336,6 +346,7 @@ CASES = {
     "noflow": case_noflow,
     "ties": case_ties,
     "weak_flow": case_weak_flow,
+    "shift_clamp": case_shift_clamp,
 }
 
 

@@ -260,7 +260,7 @@ def read_hex(path):
 def test_cases(folder):
     print(f"committed cases in {folder}", flush=True)
     folders = sorted(path for path in folder.iterdir() if (path / "meta.hex").exists())
-    check("cases present", len(folders) == 9, f"{len(folders)} found")
+    check("cases present", len(folders) == 10, f"{len(folders)} found")
     for case in folders:
         beats = [model.Beat.from_hex(line) for line in (case / "stream.hex").read_text().split()]
         meta = read_hex(case / "meta.hex")
