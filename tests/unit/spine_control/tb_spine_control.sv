@@ -733,7 +733,7 @@ module tb_spine_control;
     logic [11:0] unlisted[5];
     unlisted = '{12'h01C, 12'h030, 12'h050, 12'hFFC, 12'h001};
     $display("[%0d] registers", cycle);
-    apb_expect(REG_ID, wrong_expectation ? 32'h5344_4502 : 32'h5344_4501, "ID");
+    apb_expect(REG_ID, wrong_expectation ? 32'h5344_4501 : 32'h5344_4502, "ID");
     apb_expect(REG_CTRL, 32'h0, "CTRL reads zero");
     apb_expect(REG_ERRORS, 32'h0, "ERRORS after reset");
     apb_expect(REG_FLOOR_LO, 32'h0, "FLOOR_LO default");
@@ -748,12 +748,20 @@ module tb_spine_control;
     apb_expect(REG_P_Z23, 32'h1357_9BDF, "P_Z23");
     apb_write(REG_SHIFT, 32'd8, 1'b0);
     apb_expect(REG_SHIFT, 32'd8, "SHIFT 8");
-    apb_write(REG_SHIFT, 32'd9, 1'b1);
+
+    // clamp writes above 8, each after a value that a refused write would keep
+    apb_write(REG_SHIFT, 32'd3, 1'b0);
+    apb_write(REG_SHIFT, 32'd9, 1'b0);
     apb_expect(REG_SHIFT, 32'd8, "SHIFT after a write of 9");
-    apb_write(REG_SHIFT, 32'h10, 1'b1);
+    apb_write(REG_SHIFT, 32'd0, 1'b0);
+    apb_write(REG_SHIFT, 32'h10, 1'b0);
     apb_expect(REG_SHIFT, 32'd8, "SHIFT after a write of 16");
+    apb_write(REG_SHIFT, 32'd5, 1'b0);
+    apb_write(REG_SHIFT, 32'hFFFF_FFFF, 1'b0);
+    apb_expect(REG_SHIFT, 32'd8, "SHIFT after a write of FFFFFFFF");
+
     apb_write(REG_ID, 32'h0, 1'b0);
-    apb_expect(REG_ID, 32'h5344_4501, "ID after a write");
+    apb_expect(REG_ID, 32'h5344_4502, "ID after a write");
     foreach (unlisted[index]) begin
       logic [11:0] address;
       address = unlisted[index];
@@ -982,7 +990,7 @@ module tb_spine_control;
     wait_status(ST_CORE_RESET, 1'b1, "STATUS.CORE_RESET");
     apb_read(REG_STATUS, data, 1'b0);
     check(!data[ST_VALID], "SETTINGS_VALID during the core reset");
-    apb_expect(REG_ID, 32'h5344_4501, "ID during the core reset");
+    apb_expect(REG_ID, 32'h5344_4502, "ID during the core reset");
     apb_access(1'b1, REG_TRK_READ, 32'd5, data, error, waits);
     check(error && waits == 0, "TRK_READ during the core reset did not fail at once");
     apb_access(1'b0, REG_TRK_CLEAR, 32'd0, data, error, waits);
