@@ -49,3 +49,30 @@ top-ir-spread-check: $(IR_SPREAD_CUT_LEF)
 	@if grep -q '^ir-spread: FAIL, [0-9]* areas over' $(IR_SPREAD_DIR)/tight/ir_spread.log; then \
 	  echo "ir-spread-check: the 0.3% limit failed, as it should"; \
 	else echo "ir-spread-check: the 0.3% limit did not fail on the limit"; exit 1; fi
+
+# Power by class and unit, and each bank's activity, from both levels' sign-off runs
+POWER_TABLE_RUNS ?= $(BUILD)/signoff
+POWER_TABLE_DIR ?= $(BUILD)/power
+.PHONY: power-table power-table-check
+
+power-table:
+	@mkdir -p $(POWER_TABLE_DIR)
+	@for level in $(SLICE) $(TOP); do \
+	  case $$level in $(SLICE)) kind=slice; netlist=$(SLICE_DIR)/6_final.v;; *) kind=top; netlist=$(TOP_DIR)/6_final.v;; esac; \
+	  python3 -B scripts/power_table.py $(POWER_TABLE_RUNS)/$$level --config signoff/$$level.toml --level $$kind \
+	    --netlist $$netlist --json $(POWER_TABLE_DIR)/$$level.json > $(POWER_TABLE_DIR)/$$level.txt || exit 1; \
+	  sed -n '1,12p' $(POWER_TABLE_DIR)/$$level.txt; \
+	done
+
+# Bad input: a slice table with its largest instance left out must fail on the sum.
+power-table-check:
+	@rm -rf $(POWER_TABLE_DIR)/bad && mkdir -p $(POWER_TABLE_DIR)/bad/power
+	@cp -r $(POWER_TABLE_RUNS)/$(SLICE)/activity $(POWER_TABLE_RUNS)/$(SLICE)/report.json $(POWER_TABLE_DIR)/bad/
+	@cp $(POWER_TABLE_RUNS)/$(SLICE)/power/macro*.lib $(POWER_TABLE_DIR)/bad/power/
+	@table=$(POWER_TABLE_RUNS)/$(SLICE)/power/instances.tsv; \
+	  { head -1 $$table; sed 1d $$table | sort -t$$'\t' -k6,6 -g -r | sed 1d; } > $(POWER_TABLE_DIR)/bad/power/instances.tsv
+	@if python3 -B scripts/power_table.py $(POWER_TABLE_DIR)/bad --config signoff/$(SLICE).toml --level slice \
+	  > $(POWER_TABLE_DIR)/bad/table.txt 2> $(POWER_TABLE_DIR)/bad/table.log; then \
+	  echo "power-table-check: FAIL, a table without its largest instance passed"; exit 1; fi
+	@grep -m 1 "add up to" $(POWER_TABLE_DIR)/bad/table.log
+	@echo "power-table-check: a table without its largest instance fails on the sum, as it must"
