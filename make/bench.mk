@@ -16,7 +16,7 @@ SLICE_BENCH_TOP := sde_slice_tb
 SLICE_BENCH_SOURCES := $(shell python3 flow/common/rtl_files.py sde_slice) $(sort $(wildcard models/*.v)) \
   tb/sde_slice_tb.sv
 SLICE_BENCH_BIN := $(SLICE_BENCH_DIR)/obj/V$(SLICE_BENCH_TOP)
-SLICE_BENCH_RUNS := stream hold malformed reset
+SLICE_BENCH_RUNS := stream hold malformed reset reset_access release_access scan
 
 LATENCY_DIR := $(BENCH_DIR)/latency
 LATENCY_TOP := sde_latency_tb

@@ -108,7 +108,8 @@ model = ["models/fakeregfile_64x64.v"]
 [[extra_bench]]
 top = "sde_slice_tb"
 files = ["tb/sde_slice_tb.sv"]
-plusargs = ["+test=stream", "+test=hold", "+test=malformed", "+test=reset"]
+plusargs = ["+test=stream", "+test=hold", "+test=malformed", "+test=reset", "+test=reset_access", "+test=release_access",
+  "+test=scan"]
 timescale = "1ns/1ps"
 
 # The top's tracker memory, for the testbench that tests the slice where it stands

@@ -52,6 +52,21 @@ module sde_slice_tb;
   localparam int UNITS = PIPES_PER_SLICE + 1;
   localparam int LOADER_UNIT = PIPES_PER_SLICE;
 
+  // banks, numbered set * 16 + bank, each with a clock gate of its own
+  localparam int BANKS = SETS * BANKS_PER_SET;
+
+  // Bank clocks are judged from this edge on. The first two edges of the
+  // first reset may still see a register that only the reset clears.
+  localparam int BANK_FIRST_EDGE = 3;
+
+  // A beat reaches its banks two edges after the pins take it, through the
+  // input register and the bank's own access register.
+  localparam int WRITE_LAG = 2;
+
+  // scan shift with rst_n high, then with rst_n low
+  localparam int SCAN_CYCLES = 300;
+  localparam int SCAN_RESET_CYCLES = 100;
+
   // clock and reset
   real period_ns;
   logic clk;
@@ -127,6 +142,7 @@ module sde_slice_tb;
   int cycle = 0;
   int errors = 0;
   int watchdog_cycles = 200000;
+  int stop_errors = ERROR_LIMIT;
   bit finishing = 0;
 
   // case files
@@ -179,6 +195,7 @@ module sde_slice_tb;
   // resets
   bit reset_request = 1;
   bit test_mode_request = 0;
+  bit scan_request = 0;
   int reset_free_cycles = 0;
   int reset_high_cycle = -1;
   int reset_low_negedges = 0;
@@ -219,6 +236,43 @@ module sde_slice_tb;
   int loader_checked = 0;
   int writes_checked = 0;
   int reset_checked = 0;
+  int scan_checked = 0;
+  int scan_missed = 0;
+
+  // scan and the slice's own reset at the last edge
+  bit [2:0] pin_low_edges = 3'b111;
+  bit edge_reset = 1;
+  bit edge_scan = 0;
+  bit bank_shut = 1;
+  bit scan_dirty = 0;
+  bit edge_dirty = 0;
+  bit history_dirty [HISTORY];
+
+  // bank probes and their counts
+  int bank_probes [BANKS] = '{default: 0};
+  int bank_gate_probes [BANKS] = '{default: 0};
+  int bank_stray_probes = 0;
+  int bank_macro_edges [BANKS] = '{default: 0};
+  int bank_gate_edges [BANKS] = '{default: 0};
+  int bank_judged [BANKS] = '{default: 0};
+  int bank_edges = 0;
+  int bank_writes = 0;
+  int bank_reads = 0;
+  int bank_scan_edges = 0;
+  int bank_reset_checked = 0;
+  int bank_mismatches = 0;
+  int bank_extra_edges = 0;
+  int bank_missing_edges = 0;
+  int bank_reset_faults = 0;
+  int bank_scan_faults = 0;
+  int bank_glitches = 0;
+  int bank_probe_faults = 0;
+
+  // bank accesses at the first edge of the last reset, and the first write after it
+  int reset_reads = 0;
+  int reset_writes = 0;
+  int first_beat_cycle = -1;
+  int first_write_cycle = -1;
 
   // --------------------------------------------------------------------------
   // Reporting
@@ -233,11 +287,19 @@ module sde_slice_tb;
     if (finishing)
       return;
     finishing = 1;
+    check_bank_totals();
     if (errors == 0)
       flush_gating();
     $display("[%0d] clocks: %0d stopped and %0d running pipe clock cycles, %0d loader clock cycles, %0d reset cycles checked",
              cycle, stopped_checked, running_checked, loader_checked, reset_checked);
     $display("[%0d] accumulators: %0d pipe cycles checked for writes", cycle, writes_checked);
+    $display("[%0d] scan: %0d cycles with every gated clock checked, %0d edges missed", cycle, scan_checked, scan_missed);
+    $display("[%0d] banks: %0d probed with %0d clock gates, %0d clock edges, %0d accesses (%0d writes, %0d reads), %0d scan edges, %0d later reset edges checked, %0d mismatches",
+             cycle, banks_probed(bank_probes), banks_probed(bank_gate_probes), bank_edges, bank_writes + bank_reads,
+             bank_writes, bank_reads, bank_scan_edges, bank_reset_checked, bank_mismatches);
+    $display("[%0d] bank mismatches: %0d extra edges, %0d missing edges, %0d in reset, %0d in scan, %0d glitches, %0d probe faults",
+             cycle, bank_extra_edges, bank_missing_edges, bank_reset_faults, bank_scan_faults, bank_glitches,
+             bank_probe_faults);
     $display("[%0d] run %s: %0d blocks done, %0d spectra and %0d bins checked, %0d credits, %0d errors",
              cycle, test_name, blocks_done, spectra_checked, bins_checked, free_pulses, errors);
     if (errors == 0) begin
@@ -286,6 +348,24 @@ module sde_slice_tb;
 
   always @(posedge clk) begin
     cycle = cycle + 1;
+
+    // note scan and the slice's reset at this edge; a scan edge leaves any state
+    bank_shut = edge_reset && !edge_scan;
+    pin_low_edges = {pin_low_edges[1:0], rst_n !== 1'b1};
+    edge_scan = scan_en === 1'b1;
+    edge_reset = pin_low_edges[0] || (test_mode !== 1'b1 && pin_low_edges[2:1] != 2'b00);
+    edge_dirty = scan_dirty || edge_scan;
+    if (edge_scan)
+      scan_dirty = 1;
+    else if (edge_reset)
+      scan_dirty = 0;
+    if (edge_reset && !bank_shut) begin
+      reset_reads = 0;
+      reset_writes = 0;
+      first_beat_cycle = -1;
+      first_write_cycle = -1;
+    end
+
     if (rst_n && in_reset) begin
       in_reset = 0;
       reset_high_cycle = cycle;
@@ -575,7 +655,155 @@ module sde_slice_tb;
     if (write_probes[LOADER_UNIT] != 0 || stray_probes != 0)
       fail($sformatf("%0d probes outside a pipe or the loader", write_probes[LOADER_UNIT] + stray_probes));
     $display("[%0d] probes: %0d clock gates and %0d register files", cycle, UNITS, PIPES_PER_SLICE);
+    check_bank_probes();
     probes_checked = 1;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Bank clocks
+
+  function automatic int find_text(string text, string word);
+    for (int index = 0; index + word.len() <= text.len(); index++)
+      if (text.substr(index, index + word.len() - 1) == word)
+        return index;
+    return -1;
+  endfunction
+
+  // Map an instance path, hierarchical or flattened, to its bank
+  function automatic int bank_index(string path);
+    for (int set = 0; set < SETS; set++)
+      for (int bank = 0; bank < BANKS_PER_SET; bank++)
+        if (find_text(path, $sformatf("u_set[%0d].u_bank[%0d].u_ram.", set, bank)) >= 0)
+          return set * BANKS_PER_SET + bank;
+    return -1;
+  endfunction
+
+  function automatic string bank_name(int bank);
+    return $sformatf("set %0d bank %0d", bank / BANKS_PER_SET, bank % BANKS_PER_SET);
+  endfunction
+
+  function automatic int banks_probed(int probes [BANKS]);
+    int found;
+    found = 0;
+    for (int bank = 0; bank < BANKS; bank++)
+      if (probes[bank] == 1)
+        found++;
+    return found;
+  endfunction
+
+  function automatic void bank_fail(int bank, string message);
+    bank_mismatches++;
+    fail($sformatf("%s clock: %s", bank_name(bank), message));
+  endfunction
+
+  // Every bank has one macro and one clock gate, and nothing else is probed as a bank
+  function automatic void check_bank_probes();
+    if (banks_probed(bank_probes) != BANKS || banks_probed(bank_gate_probes) != BANKS || bank_stray_probes != 0) begin
+      bank_mismatches++;
+      bank_probe_faults++;
+      fail($sformatf("banks: %0d macros and %0d bank clock gates found, %0d bank probes elsewhere, expected %0d banks",
+                     banks_probed(bank_probes), banks_probed(bank_gate_probes), bank_stray_probes, BANKS));
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (bank_probes[bank] != 1 || bank_gate_probes[bank] != 1) begin
+        bank_mismatches++;
+        bank_probe_faults++;
+        fail($sformatf("%s: %0d macros and %0d clock gates found, expected one of each", bank_name(bank),
+                       bank_probes[bank], bank_gate_probes[bank]));
+      end
+    end
+    $display("[%0d] probes: %0d bank macros and %0d bank clock gates", cycle, banks_probed(bank_probes),
+             banks_probed(bank_gate_probes));
+  endfunction
+
+  // A macro clock rises only at a rising edge of clk
+  function automatic void bank_glitch(int bank, realtime since_fall);
+    if (clk !== 1'b1 || since_fall < period_ns / 2.0 - 0.001 || since_fall > period_ns / 2.0 + 0.001)
+      bank_glitches++;
+    if (clk !== 1'b1)
+      bank_fail(bank, $sformatf("rose while clk was low, in cycle %0d", cycle));
+    else if (since_fall < period_ns / 2.0 - 0.001 || since_fall > period_ns / 2.0 + 0.001)
+      bank_fail(bank, $sformatf("rose %0.3f ns after clk fell, away from its rising edge, in cycle %0d", since_fall,
+                                cycle));
+  endfunction
+
+  // Judge one bank at the last edge of clk from its macro's edges since the
+  // edge before and the ce_in and we_in that the edge met. Each probe calls
+  // this a quarter period after clk falls.
+  function automatic void judge_bank(int bank, int edges, logic ce, logic write);
+    if (cycle < BANK_FIRST_EDGE || finishing)
+      return;
+    bank_judged[bank]++;
+    bank_edges += edges;
+
+    // scan_en opens every gate
+    if (edge_scan) begin
+      bank_scan_edges += edges;
+      if (edges != 1)
+        bank_scan_faults++;
+      if (edges != 1)
+        bank_fail(bank, $sformatf("%0d edges in scan cycle %0d, expected one", edges, cycle));
+      return;
+    end
+
+    if ($isunknown(ce)) begin
+      bank_fail(bank, $sformatf("ce_in unknown at the edge of cycle %0d", cycle));
+      return;
+    end
+    if (ce) begin
+      if (write === 1'b1)
+        bank_writes++;
+      else
+        bank_reads++;
+      if (edge_reset && !bank_shut) begin
+        if (write === 1'b1)
+          reset_writes++;
+        else
+          reset_reads++;
+      end
+      if (write === 1'b1 && !edge_reset && first_write_cycle < 0)
+        first_write_cycle = cycle;
+    end
+
+    // Only the first edge of a reset may still complete an access
+    if (edge_reset && bank_shut) begin
+      bank_reset_checked++;
+      if (edges != 0 || ce)
+        bank_reset_faults++;
+      if (edges != 0)
+        bank_fail(bank, $sformatf("edge in cycle %0d, a later edge of a reset", cycle));
+      else if (ce)
+        bank_fail(bank, $sformatf("ce_in high in cycle %0d, a later edge of a reset", cycle));
+      return;
+    end
+
+    if (edges > 1 || (edges == 1 && !ce))
+      bank_extra_edges++;
+    else if (edges == 0 && ce)
+      bank_missing_edges++;
+    if (edges > 1)
+      bank_fail(bank, $sformatf("%0d edges in cycle %0d", edges, cycle));
+    else if (edges == 1 && !ce)
+      bank_fail(bank, $sformatf("edge in cycle %0d with ce_in low", cycle));
+    else if (edges == 0 && ce)
+      bank_fail(bank, $sformatf("no edge in cycle %0d with ce_in high", cycle));
+  endfunction
+
+  // Every bank was judged at every edge, and its gate and macro saw the same edges
+  function automatic void check_bank_totals();
+    if (!probes_checked || cycle < BANK_FIRST_EDGE + 4)
+      return;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (bank_probes[bank] != 1 || bank_gate_probes[bank] != 1)
+        continue;
+      if (bank_judged[bank] < cycle - BANK_FIRST_EDGE - 1 || bank_gate_edges[bank] != bank_macro_edges[bank])
+        bank_probe_faults++;
+      if (bank_judged[bank] < cycle - BANK_FIRST_EDGE - 1)
+        bank_fail(bank, $sformatf("judged at %0d edges of %0d", bank_judged[bank], cycle - BANK_FIRST_EDGE));
+      if (bank_gate_edges[bank] != bank_macro_edges[bank])
+        bank_fail(bank, $sformatf("%0d edges at its gate but %0d at its macro", bank_gate_edges[bank],
+                                  bank_macro_edges[bank]));
+    end
   endfunction
 
   function automatic bit bin_at(int pipe, int at);
@@ -590,7 +818,7 @@ module sde_slice_tb;
   function automatic void judge_pipe_clocks(int at);
     bit edge_seen;
     bit expected;
-    if (at < 1 || last_reset_cycle >= at - RELEASE_EDGES)
+    if (at < 1 || last_reset_cycle >= at - RELEASE_EDGES || history_dirty[at % HISTORY])
       return;
     for (int pipe = 0; pipe < PIPES_PER_SLICE; pipe++) begin
       edge_seen = history_edge[pipe][at % HISTORY];
@@ -613,7 +841,7 @@ module sde_slice_tb;
   function automatic void judge_writes(int at);
     bit write_seen;
     bit expected;
-    if (at < 1 || last_reset_cycle >= at)
+    if (at < 1 || last_reset_cycle >= at || history_dirty[at % HISTORY])
       return;
     for (int pipe = 0; pipe < PIPES_PER_SLICE; pipe++) begin
       write_seen = history_write[pipe][at % HISTORY];
@@ -661,6 +889,18 @@ module sde_slice_tb;
         last_bin_cycle[pipe] = cycle;
     end
     history_load[slot] = ld_valid === 1'b1;
+    history_dirty[slot] = edge_dirty;
+
+    // scan_en runs every gated clock
+    if (edge_scan) begin
+      for (int unit = 0; unit < UNITS; unit++) begin
+        if (!history_edge[unit][slot]) begin
+          scan_missed++;
+          fail($sformatf("%s clock: no edge in scan cycle %0d", unit_name(unit), cycle));
+        end
+      end
+      scan_checked++;
+    end
 
     // Every gated clock runs through a reset and no accumulator is written.
     // The first edge of a reset is not judged, because a register file may
@@ -671,13 +911,13 @@ module sde_slice_tb;
         if (!history_edge[unit][slot])
           fail($sformatf("%s clock: no edge in cycle %0d of a reset", unit_name(unit), cycle));
       for (int pipe = 0; pipe < PIPES_PER_SLICE; pipe++)
-        if (history_write[pipe][slot])
+        if (history_write[pipe][slot] && !edge_dirty)
           fail($sformatf("pipe %0d accumulator: write in cycle %0d of a reset", pipe, cycle));
       reset_checked++;
     end
 
     // the write path's clock follows ld_valid by one cycle
-    if (cycle > 1 && last_reset_cycle < cycle - RELEASE_EDGES) begin
+    if (cycle > 1 && last_reset_cycle < cycle - RELEASE_EDGES && !edge_dirty) begin
       if (history_edge[LOADER_UNIT][slot] != history_load[(cycle - 1) % HISTORY])
         fail($sformatf("loader write path clock: edge %0b in cycle %0d after ld_valid %0b", history_edge[LOADER_UNIT][slot],
                        cycle, history_load[(cycle - 1) % HISTORY]));
@@ -723,6 +963,8 @@ module sde_slice_tb;
       credits--;
       send_beat = 0;
       send = send_next;
+      if (first_beat_cycle < 0)
+        first_beat_cycle = cycle + 1;
       ld_region = 13'(send_region[send]);
       ld_gen = send_gen[send];
       $display("[%0d] block %0d entering: source %0d, %0d beats, region %0d, gen %0b", cycle, send,
@@ -787,11 +1029,11 @@ module sde_slice_tb;
       // reset: outputs low from the second falling edge in reset
       if (!rst_n)
         reset_low_negedges++;
-      if (!rst_n && reset_low_negedges > 1) begin
+      if (!rst_n && reset_low_negedges > 1 && !edge_dirty) begin
         if (ld_free !== 1'b0 || sts_busy !== 1'b0 || sp0_valid !== 1'b0 || sp1_valid !== 1'b0)
           fail($sformatf("outputs not low in reset: ld_free %b sts_busy %b sp0_valid %b sp1_valid %b", ld_free,
                          sts_busy, sp0_valid, sp1_valid));
-      end else if (rst_n && !in_reset) begin
+      end else if (rst_n && !in_reset && !scan_dirty) begin
         check_credits();
         check_busy();
         check_links();
@@ -812,6 +1054,7 @@ module sde_slice_tb;
       end
       rst_n = !reset_request;
       test_mode = test_mode_request;
+      scan_en = scan_request;
       if (rst_n)
         reset_low_negedges = 0;
       pipe_hold = hold_request;
@@ -824,7 +1067,7 @@ module sde_slice_tb;
         fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, cycle));
         end_run();
       end
-      if (errors > ERROR_LIMIT) begin
+      if (errors > stop_errors) begin
         $display("[%0d] stopping after %0d errors", cycle, errors);
         end_run();
       end
@@ -999,6 +1242,106 @@ module sde_slice_tb;
     test_mode_request = 0;
   endtask
 
+  // Check that the first block after a reset began at the first credit and
+  // reached its banks on time
+  task automatic check_release_access(input string label);
+    int start;
+    start = cycle;
+    while (first_write_cycle < 0 && cycle - start <= 100)
+      @(posedge clk);
+    if (reset_first_free < 0 || first_beat_cycle != reset_first_free + 1)
+      fail($sformatf("%s: first beat in cycle %0d, not in the cycle after the first ld_free (%0d)", label,
+                     first_beat_cycle, reset_first_free));
+    else if (first_write_cycle != first_beat_cycle + WRITE_LAG)
+      fail($sformatf("%s: first bank write in cycle %0d, expected %0d edges after the first beat in cycle %0d", label,
+                     first_write_cycle, WRITE_LAG, first_beat_cycle));
+    else
+      $display("[%0d] %s: first beat %0d cycles after rst_n rose, at the first credit, and its bank write %0d cycles later",
+               cycle, label, first_beat_cycle - reset_high_cycle, WRITE_LAG);
+  endtask
+
+  // Resets that meet bank reads and writes in flight
+  task automatic test_reset_access();
+    watchdog_cycles = 45000;
+    queue_random(0, BLOCK_BEATS);
+    queue_random(1, BLOCK_BEATS);
+    release_reset();
+
+    // block 0 is read while block 1 loads
+    wait_good(0, 5000);
+    while (send_beat < BLOCK_BEATS / 4)
+      @(posedge clk);
+    $display("[%0d] reset with block 1 at beat %0d and block 0 in its pipes", cycle, send_beat);
+    assert_reset(6);
+    if (reset_reads == 0 || reset_writes == 0)
+      fail($sformatf("the first reset edge completed %0d bank reads and %0d writes, expected some of each", reset_reads,
+                     reset_writes));
+    else
+      $display("[%0d] first reset edge: %0d bank reads and %0d bank writes completed, none after it",
+               cycle, reset_reads, reset_writes);
+
+    queue_random(2, BLOCK_BEATS);
+    wait_done(30000);
+  endtask
+
+  // Blocks whose first beat comes at the first credit after a reset
+  task automatic test_release_access();
+    watchdog_cycles = 70000;
+    queue_random(0, BLOCK_BEATS);
+    queue_random(2, BLOCK_BEATS);
+    release_reset();
+    check_release_access("first release");
+
+    // a reset while the banks are read and written
+    wait_good(0, 5000);
+    while (send_beat < BLOCK_BEATS / 2)
+      @(posedge clk);
+    $display("[%0d] reset with block 1 at beat %0d and block 0 in its pipes", cycle, send_beat);
+    assert_reset(3);
+    queue_random(1, BLOCK_BEATS);
+    check_release_access("release in mid-traffic");
+    wait_done(30000);
+
+    // test_mode bypasses the synchroniser, so the first credit comes two cycles sooner
+    @(posedge clk);
+    test_mode_request = 1;
+    $display("[%0d] reset in test_mode", cycle);
+    assert_reset(2);
+    queue_random(2, BLOCK_BEATS);
+    check_release_access("release in test_mode");
+    wait_done(30000);
+    test_mode_request = 0;
+  endtask
+
+  // Scan shift with the slice idle, then under reset, then a block
+  task automatic test_scan();
+    watchdog_cycles = 40000;
+    release_reset();
+    clk_cycles(20);
+
+    // shift with rst_n high opens every gate by scan_en alone
+    @(posedge clk);
+    scan_request = 1;
+    test_mode_request = 1;
+    $display("[%0d] scan_en and test_mode high with the slice idle", cycle);
+    clk_cycles(SCAN_CYCLES);
+    reset_request = 1;
+    $display("[%0d] reset asserted with scan_en high", cycle);
+    clk_cycles(SCAN_RESET_CYCLES);
+
+    // leave scan under reset, then back to function
+    scan_request = 0;
+    $display("[%0d] scan_en low", cycle);
+    clk_cycles(4);
+    test_mode_request = 0;
+    clk_cycles(4);
+    release_reset();
+    queue_random(1, BLOCK_BEATS);
+    wait_done(30000);
+    if (scan_checked < SCAN_CYCLES + SCAN_RESET_CYCLES)
+      fail($sformatf("%0d scan cycles checked, expected %0d", scan_checked, SCAN_CYCLES + SCAN_RESET_CYCLES));
+  endtask
+
   // --------------------------------------------------------------------------
   // Sequencer
 
@@ -1006,6 +1349,7 @@ module sde_slice_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", case_root));
+    void'($value$plusargs("stop_errors=%d", stop_errors));
     void'($urandom(seed));
     $display("[0] run %s, seed %0d", test_name, seed);
     link_reset();
@@ -1017,6 +1361,9 @@ module sde_slice_tb;
       "hold": test_hold();
       "malformed": test_malformed();
       "reset": test_reset();
+      "reset_access": test_reset_access();
+      "release_access": test_release_access();
+      "scan": test_scan();
       default: fail($sformatf("unknown run '%s'", test_name));
     endcase
     end_run();
@@ -1038,6 +1385,7 @@ module sde_slice_tb_probe
 );
 
   int unit = -1;
+  int bank = -1;
 
   function automatic int find(string text, string word);
     for (int index = 0; index + word.len() <= text.len(); index++)
@@ -1052,6 +1400,8 @@ module sde_slice_tb_probe
     string rest;
     int place;
     path = $sformatf("%m");
+    if (!WRITES)
+      bank = sde_slice_tb.bank_index(path);
     place = find(path, ".u_pipe[");
     if (place >= 0) begin
       rest = path.substr(place + 8, path.len() - 1);
@@ -1062,7 +1412,9 @@ module sde_slice_tb_probe
     end else if (find(path, ".u_loader.") >= 0) begin
       unit = PIPES_PER_SLICE;
     end
-    if (unit < 0) begin
+    if (bank >= 0) begin
+      sde_slice_tb.bank_gate_probes[bank]++;
+    end else if (unit < 0) begin
       $display("probe outside a pipe or the loader: %s", path);
       sde_slice_tb.stray_probes++;
     end else if (WRITES) begin
@@ -1073,6 +1425,8 @@ module sde_slice_tb_probe
   end
 
   always @(posedge clk) begin
+    if (bank >= 0)
+      sde_slice_tb.bank_gate_edges[bank]++;
     if (unit >= 0 && enable !== 1'b0) begin
       if (WRITES)
         sde_slice_tb.ram_writes[unit]++;
@@ -1083,7 +1437,60 @@ module sde_slice_tb_probe
 
 endmodule
 
+// Probe of one bank macro. It counts the edges of the macro's clock and hands
+// them to the testbench with the ce_in and we_in that each edge of clk met.
+
+module sde_slice_tb_bank_probe (
+  input logic clk,
+  input logic ce_in,
+  input logic we_in
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  int bank = -1;
+  int edges = 0;
+  logic ce_due = 1'b0;
+  logic write_due = 1'b0;
+  realtime fall_time = 0.0;
+
+  // Find the bank and report to the testbench
+  initial begin
+    bank = sde_slice_tb.bank_index($sformatf("%m"));
+    if (bank < 0) begin
+      $display("bank probe outside a bank: %m");
+      sde_slice_tb.bank_stray_probes++;
+    end else begin
+      sde_slice_tb.bank_probes[bank]++;
+    end
+  end
+
+  // Count the macro's edges
+  always @(posedge clk) begin
+    if (bank >= 0) begin
+      edges++;
+      sde_slice_tb.bank_macro_edges[bank]++;
+      sde_slice_tb.bank_glitch(bank, $realtime - fall_time);
+    end
+  end
+
+  // Judge the last edge of clk a quarter period before the next one, when the
+  // controls that the next edge will meet have settled, then take them.
+  always @(negedge sde_slice_tb.clk) begin
+    fall_time = $realtime;
+    #(sde_slice_tb.period_ns / 4.0);
+    if (bank >= 0)
+      sde_slice_tb.judge_bank(bank, edges, ce_due, write_due);
+    edges = 0;
+    ce_due = ce_in;
+    write_due = we_in;
+  end
+
+endmodule
+
 // Bind the probes by cell type and not by instance path, because a flattened
 // slice keeps instances only of its cells and macros.
 bind ICGx1_ASAP7_75t_R sde_slice_tb_probe #(.WRITES(1'b0)) u_gate_probe (.clk(GCLK), .enable(1'b1));
 bind fakeregfile_64x64 sde_slice_tb_probe #(.WRITES(1'b1)) u_write_probe (.clk(wclk), .enable(wen_in));
+bind fakeram7_256x32 sde_slice_tb_bank_probe u_bank_probe (.clk(clk), .ce_in(ce_in), .we_in(we_in));
