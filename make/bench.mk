@@ -115,6 +115,79 @@ slice-bench-four-state: $(SLICE_BENCH_DIR)/files.f
 	  $(bench_verdict); \
 	done; echo "slice-bench-four-state: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
+# Bad copies of the bank wrapper, and one of the clock gate wrapper, that the clock checks
+# must refuse, each in one run that must count the mismatches named below:
+#   tied        the bank gate's enable tied high
+#   late        the enable taken one cycle after ce_in
+#   ungated     no bank gate, the macro on clk itself
+#   bypass      the bank gate kept, but the macro on clk
+#   falling     the macro clocked as clk falls
+#   reset_open  the bank gate open while the slice is in reset
+#   scan_off    the bank gate's test enable tied low
+#   gate_scan   every gate's test enable tied low, in rtl/sde_clock_gate.sv
+SLICE_GATE_CHECK_DIR := $(SLICE_BENCH_DIR)/gate_check
+SLICE_GATE_CHECKS := tied late ungated bypass falling reset_open scan_off gate_scan
+
+gate_check_edit_tied := -e 's/\.enable *(access_q)/.enable (1'"'"'b1)/'
+gate_check_edit_late := -e 's/\.enable *(access_q)/.enable (access_late)/' \
+  -e 's/^\( *logic *macro_clk;\)/\1\n  logic access_late;/' \
+  -e 's/^endmodule/  always_ff @(posedge clk) access_late <= access_q;\nendmodule/'
+gate_check_edit_ungated := -e '/sde_clock_gate u_clock_gate (/,/);/d' -e 's/\.clk *(macro_clk)/.clk (clk)/'
+gate_check_edit_bypass := -e 's/\.clk *(macro_clk)/.clk (clk)/'
+gate_check_edit_falling := -e 's/\.clk *(macro_clk)/.clk (~clk \& access_q)/'
+gate_check_edit_reset_open := -e 's/\.enable *(access_q)/.enable (access_q | !rst_n)/'
+gate_check_edit_scan_off := -e 's/\.test_enable *(scan_en)/.test_enable (1'"'"'b0)/'
+gate_check_edit_gate_scan := -e 's/\.SE *(test_enable)/.SE (1'"'"'b0)/'
+
+gate_check_file = rtl/$(if $(filter gate_scan,$(1)),sde_clock_gate,sde_bank).sv
+
+gate_check_run = $(if $(filter scan_off gate_scan,$(1)),scan,reset_access)
+# what the run's bank mismatch line must count for each copy
+gate_check_count_tied := [1-9][0-9]* extra edges, [0-9]* missing edges, [1-9][0-9]* in reset
+gate_check_count_late := [1-9][0-9]* extra edges, [1-9][0-9]* missing edges
+gate_check_count_ungated := [1-9][0-9]* extra edges, .* [1-9][0-9]* probe faults
+gate_check_count_bypass := [1-9][0-9]* extra edges, .* [1-9][0-9]* probe faults
+gate_check_count_falling := [1-9][0-9]* glitches
+gate_check_count_reset_open := [1-9][0-9]* in reset
+gate_check_count_scan_off := [1-9][0-9]* in scan
+gate_check_count_gate_scan := [1-9][0-9]* in scan
+gate_check_scan_gate_scan := [1-9][0-9]* edges missed
+
+GATE_CHECK_TARGETS := $(addprefix slice-bench-gate-check-,$(SLICE_GATE_CHECKS))
+.PHONY: slice-bench-gate-check $(GATE_CHECK_TARGETS)
+
+slice-bench-gate-check: $(GATE_CHECK_TARGETS)
+	@echo "slice-bench-gate-check: PASS, the clock checks refused every bad copy"
+
+$(GATE_CHECK_TARGETS): slice-bench-gate-check-%: $(SLICE_BENCH_DIR)/files.f
+	$(call bench_needs,sim_verilate)
+	@$(call gate_check_one,$*)
+
+# Build the bench on one bad copy and require its run to fail with its error: $(call gate_check_one,CHECK)
+define gate_check_one
+work=$(SLICE_GATE_CHECK_DIR)/$(1); rm -rf $$work; mkdir -p $$work; \
+copy=$$work/$(notdir $(call gate_check_file,$(1))); \
+sed $(gate_check_edit_$(1)) $(call gate_check_file,$(1)) > $$copy; \
+if cmp -s $(call gate_check_file,$(1)) $$copy; then echo "slice-bench-gate-check: the $(1) edit does not apply to $(call gate_check_file,$(1))"; exit 1; fi; \
+{ echo "--timescale 1ns/1ps"; printf '%s\n' $(patsubst $(call gate_check_file,$(1)),$$copy,$(SLICE_BENCH_SOURCES)); } > $$work/files.f; \
+echo "slice-bench-gate-check: $(1): building, log in $$work/build.log"; \
+$(call sim_verilate,$(BENCH_OPTIONS) --top-module $(SLICE_BENCH_TOP) -Mdir $$work/obj -f $$work/files.f) > $$work/build.log 2>&1 \
+  || { grep -m 10 -i error $$work/build.log; echo "slice-bench-gate-check: $(1): the build failed"; exit 1; }; \
+log=$$work/$(call gate_check_run,$(1)).log; \
+$$work/obj/V$(SLICE_BENCH_TOP) +test=$(call gate_check_run,$(1)) +seed=$(BENCH_SEED) +stop_errors=1000000 \
+  +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
+if [ $$status -eq 0 ] || ! grep -q '^BENCH FAIL' $$log; then \
+  echo "slice-bench-gate-check: $(1): FAIL, run $(call gate_check_run,$(1)) passed on the bad copy"; exit 1; fi; \
+grep -m 1 ' ERROR set [0-9]* bank [0-9]* clock: \| ERROR banks: ' $$log | sed 's/^/    /'; \
+grep '^\[[0-9]*\] \(bank mismatches\|scan\): ' $$log | sed 's/^/    /'; \
+if ! grep -q '^\[[0-9]*\] bank mismatches: .*$(gate_check_count_$(1))' $$log; then \
+  echo "slice-bench-gate-check: $(1): FAIL, run $(call gate_check_run,$(1)) failed without the bank clock mismatches"; exit 1; fi; \
+scan_count='$(gate_check_scan_$(1))'; \
+if [ -n "$$scan_count" ] && ! grep -q "^\[[0-9]*\] scan: .*$$scan_count" $$log; then \
+  echo "slice-bench-gate-check: $(1): FAIL, run $(call gate_check_run,$(1)) missed no edge of the other gates"; exit 1; fi; \
+echo "slice-bench-gate-check: $(1): run $(call gate_check_run,$(1)) failed on the clock checks, as it must"
+endef
+
 # the slice bench's stream and expected spectra, from blocks of the committed cases
 slice-spectra:
 	python3 -B model/gen_spectra.py --cases tests/cases --out tests/cases/slice
