@@ -161,3 +161,85 @@ Second review
      - The dispatcher holds a block while an earlier block of the same region
        is in flight.
      - ``same_region``. Passes.
+
+Bank clock gating review
+------------------------
+
+Release 1.3 gates each bank's clock (specification, section Resets and clock
+gates). The plan of that change was reviewed against the requirements alone
+before the RTL changed, by working waveforms of a read, a write, back-to-back
+accesses, reset entry and release, scan shift and capture through it and by
+recomputing its timing and power figures. The enable, its timing, the
+back-to-back and idle cases, reset release and scan shift were found sound.
+The findings below were each shown with a failing case. Figures in the last
+column name the run that gave them (runs/power_recovery.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 30
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, and state
+   * - G1
+     - The gate adds its own delay ahead of the macro clock pin. A bank
+       clocked 24 ps before the registers' mean at release 1.2 that ends up
+       inside the registers' window launches its read up to 38 ps later, and
+       the read through the crossbar mux is the slice's hardest path.
+     - high
+     - Judge the read path at SS against release 1.2 and report the banks'
+       clock arrival as a group of their own after the tree and at the end
+       of every layout run.
+     - The flow's clock report has a ``banks`` group. Sign-off at SS: worst
+       read path into the crossbar's pipe registers +58.3 ps against +89.8 ps
+       at release 1.2, so 31.5 ps were spent and the path is no longer near
+       the slice's worst (+23.5 ps, +24.8 ps at release 1.2). Passes.
+   * - G2
+     - A later bank clock raises the hold requirement of the 1,344 macro
+       inputs, and the hold cells that this takes must fit in the slice.
+     - medium
+     - Compare macro input hold at FF and the hold cell count with release
+       1.2.
+     - Macro input hold at FF +15.0 ps (+15.4 ps at release 1.2); hold cells
+       5,525 against 5,382; design area 19,471 um2 against 19,454 um2.
+       Passes.
+   * - G3
+     - An x1 gate drives the macro clock pin, whose slew sets the macro's
+       read delay, and a gate that the layout may not size cannot be mended.
+     - medium
+     - Let the layout size the clock gates (the flow already allows it) and
+       report the slew at the 32 bank clock pins.
+     - The flow's ``banks`` group reports the slew at the end of each run,
+       and sign-off's clock slew and electrical checks pass.
+   * - G4
+     - An access registered in the cycle before reset entry still clocks its
+       bank at the first reset edge, which the plan denied, and no test
+       covered a reset with accesses in flight or an access right after
+       release.
+     - medium
+     - The specification states the first-edge behaviour. The slice
+       testbench judges every bank edge against the chip enable.
+     - Slice testbench runs ``reset_access`` (2 reads and 4 writes complete
+       at the first reset edge, none after) and ``release_access`` (a block
+       loaded at release matches the model after each of three releases).
+       Pass.
+   * - G5
+     - Only the macro sees a bank gate's output, so in capture its faults are
+       observed through the macro alone, and no run exercised the probes with
+       ``scan_en`` high.
+     - low
+     - Add a slice testbench run with ``scan_en`` and ``test_mode`` high. The
+       project runs no test pattern generator, so the gates' fault coverage
+       is not measured.
+     - Slice testbench run ``scan`` (400 cycles, every bank edge passes).
+       Passes. Fault coverage of the bank gates is not measured.
+   * - G6
+     - The plan's block totals did not follow from its slice figures (four
+       slices at 219.9 mW and 39 mW of spine give 918.6 mW, not 914 mW), and
+       it left out the gates' own power.
+     - low
+     - Take every figure from sign-off's power runs, which count the gates.
+     - runs/power_recovery.rst, from the slice's and the top's sign-off runs;
+       the top now reads each slice's power from the slice's own run.

@@ -358,16 +358,18 @@ spine's units leave reset three edges after ``rst_n`` rises, and the slices
 after two. The flops of ``s_axis_tready`` and ``m_axis_tvalid`` take the
 synchroniser's output directly and fall at the first edge of a core reset. Every other
 flop has a synchronous reset, because no ASAP7 scan flop has an asynchronous
-one. Every clock gate's enable includes its domain's synchronised reset, so
-gated flops see the reset. In ``test_mode`` the synchronisers are bypassed.
+one. Every clock gate that drives flops has its domain's synchronised reset in
+its enable, so gated flops see the reset. The bank gates are the exception,
+because a bank holds no state that the slice reads before writing it. In
+``test_mode`` the synchronisers are bypassed.
 ``s_axis_tready``, ``ld_free``, ``m_axis_tvalid`` and ``apb_pready`` come from
 flops held low until their domain's internal reset has ended.
 
-Clock gates sit on each pipe, the loader's write path, the spine's solver and
-tracker stages and the APB register file, with their test enable on
-``scan_en``.
+Clock gates sit on each pipe, the loader's write path, each of the slice's 32
+banks, the spine's solver and tracker stages and the APB register file, with
+their test enable on ``scan_en``.
 
-The slice's three gates open and close at fixed distances from its pins, with
+The slice's pipe and loader gates open and close at fixed distances from its pins, with
 cycles counted as in section Slice.
 
 .. list-table::
@@ -402,6 +404,17 @@ clock of the slice runs at every edge while ``rst_n`` is low and at the two
 edges after it rises, or at none after it in ``test_mode``, which bypasses the
 synchroniser. A reset empties the loader and the pipes, so their clocks then
 stop until the next beat or sample.
+
+Each bank's macro takes its clock from a gate of its own
+(``u_set[s].u_bank[b].u_ram.u_clock_gate``), enabled by the register that also
+drives the macro's chip enable. That register holds the read or write enable
+of the cycle before, so the macro sees a rising edge exactly at the edges at
+which its chip enable is high, and none in any other cycle while ``scan_en``
+is low. With ``scan_en`` high every edge passes. The register is cleared by
+the slice's synchronised reset, so an access registered in the cycle before
+the first reset edge still completes at that edge, and no later edge reaches
+the bank until its first read or write after the reset. The macro's address,
+write enable and chip enable registers stay on the free-running clock.
 
 What each reset does alone is given in the interface guide, section Resets.
 

@@ -3,6 +3,7 @@
 module sde_bank (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        write_enable,
   input  logic [7:0]  write_addr,
   input  logic [31:0] write_data,
@@ -14,6 +15,7 @@ module sde_bank (
   logic       access_q;
   logic       write_q;
   logic [7:0] addr_q;
+  logic       macro_clk;
 
   // Register the macro controls
   always_ff @(posedge clk) begin
@@ -30,10 +32,20 @@ module sde_bank (
     addr_q <= write_enable ? write_addr : read_addr;
   end
 
+  // Clock the macro only in the cycles in which it is accessed. The macro
+  // draws its clock pin's energy at every edge whatever ce_in does, and it
+  // holds no state that a reset must clear, so the gate stays shut in reset.
+  sde_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (access_q),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
   // Write data comes straight from the loader's data register, one cycle
   // behind its enable, so it lines up with the registered address here.
   fakeram7_256x32 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (access_q),
     .we_in   (write_q),
     .addr_in (addr_q),

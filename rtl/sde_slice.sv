@@ -150,6 +150,7 @@ module sde_slice
       sde_bank u_ram (
         .clk          (clk),
         .rst_n        (rst_n_sync),
+        .scan_en      (scan_en),
         .write_enable (write_enable[set][bank]),
         .write_addr   (write_addr),
         .write_data   (write_data[32 * (bank % ANGLES) +: 32]),

@@ -137,7 +137,8 @@ proc report_clock_arrivals {stage {static_ports {scan_en test_mode rst_n}}} {
     registers [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == CLK"] \
     synchroniser [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ DFFASR*"] -filter "name == CLK"] \
     clock_gates [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == CLK"] \
-    memories [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fake*"] -filter "direction == input && is_clock"]]
+    banks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram7_256x32"] -filter "direction == input && is_clock"] \
+    memories [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fake* && ref_name != fakeram7_256x32"] -filter "direction == input && is_clock"]]
   set port_pins {}
   set inputs [lmap port [all_inputs -no_clocks] { expr {[get_name $port] in $static_ports ? [continue] : $port} }]
   foreach pin [concat [get_fanout -from $inputs -endpoints_only] [get_fanin -to [all_outputs] -startpoints_only]] {
