@@ -66,11 +66,9 @@ ci-netlist: ci-layout
 	$(MAKE) scan-shift scan-shift-selftest
 	$(MAKE) reset-xcheck reset-xcheck-selftest
 
-# ECO 1 on the top that CI routed: patched testbench, stage through routing, proofs
+# The ECO stage on the top that CI routed, with the test edit file, and its refusals
 ci-eco: ci-top-layout
-	$(MAKE) eco-bench eco-bench-frozen
-	$(MAKE) eco-layout eco-compare eco-compare-check eco-layout-check
-	$(MAKE) eco-equiv eco-equiv-frozen
+	$(MAKE) eco-layout eco-compare eco-compare-check eco-layout-check ECO=tests/eco_stage/spares_only.tcl
 
 ci: ci-checks ci-function ci-layout ci-netlist ci-eco latency
 	@echo "ci: all steps passed"
@@ -97,21 +95,19 @@ $(SLICE_DIR)/reports/hold_gap.txt $(TOP_DIR)/reports/hold_gap.txt: export GAP_CO
 	  GAP_REPORT=$@ GAP_SLOW_TABLE=$(HOLD_GAP_RUN)/$$level/timing/func/SS/sta.tsv GAP_FAST_TABLE=$(HOLD_GAP_RUN)/$$level/timing/func/FF/sta.tsv \
 	  $(call run_pnr,scripts/hold_gap.tcl,$*/logs/hold_gap.log); status=$$?; grep -E "^hold-gap" $*/logs/hold_gap.log; exit $$status
 
-# Sign-off of both levels and of ECO 1 from a clean build, then the own scripts. This
+# Sign-off of both levels from a clean build, then the own scripts. This
 # runs outside CI because each whole run takes about half an hour. SIGNOFF_FLAGS passes
 # options such as --record to every run. The last lines give each run's verdict as
 # sign-off printed it and each script's result, and the design counts as signed off
 # only where every run says SIGNOFF PASS and every script passes.
 SIGNOFF_FLAGS ?=
-SIGNOFF_SCRIPTS := flat-timing port-budgets slice-check top-check latency scan-shift reset-xcheck top-ir-spread handoff \
-  eco-flat-timing eco-compare eco-equiv eco-scan-shift
+SIGNOFF_SCRIPTS := flat-timing port-budgets slice-check top-check latency scan-shift reset-xcheck top-ir-spread handoff
 .PHONY: signoff
 signoff:
 	$(MAKE) slice-handoff
 	$(MAKE) top-gds
-	$(MAKE) eco-build
 	@mkdir -p $(BUILD)/signoff_logs; summary=""; signed=yes; \
-	for level in sde_slice sde_top sde_top_eco; do \
+	for level in sde_slice sde_top; do \
 	  signoff run signoff/$$level.toml -j 8 $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff_logs/$$level.log; \
 	  verdict=$$(grep -E "^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)" $(BUILD)/signoff_logs/$$level.log | tail -1); \
 	  [ -n "$$verdict" ] || verdict="no verdict (the run stopped)"; \

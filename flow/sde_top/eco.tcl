@@ -3,8 +3,9 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 # Read the routed and filled database of the frozen release, which must
-# already be in the ECO's folder as its start.
-set eco_name $::env(ECO_NAME)
+# already be in the ECO's folder as its start. ECO_EDITS names the edit file.
+set eco_edits $::env(ECO_EDITS)
+set eco_name [file rootname [file tail $eco_edits]]
 load_corners 6_final_start
 read_tree_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -90,8 +91,12 @@ proc eco_gate {inst_name inputs output} {
 }
 
 # Print the worst setup path at SS and hold path at FF into the D inputs of
-# the registers that the ECO changes.
+# the registers that the ECO changes. An edit file may list none.
 proc report_endpoints {label} {
+  if {[llength $::eco_endpoint_nets] == 0} {
+    puts "eco $label: no endpoint nets listed"
+    return
+  }
   set nets [get_nets $::eco_endpoint_nets]
   foreach {corner delay} {slow max fast min} {
     set paths [find_timing_paths -through $nets -path_delay $delay -corner $corner -group_path_count 100 -endpoint_path_count 1]
@@ -103,7 +108,8 @@ proc report_endpoints {label} {
 }
 
 # apply the edits
-source [file join eco $eco_name.tcl]
+set eco_endpoint_nets {}
+source $eco_edits
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 report_endpoints before
 global_route -start_incremental

@@ -1,8 +1,6 @@
 # Bad ECO edits: one spare wired twice
 
-set eco_endpoint_nets {_24852_}
-
 proc eco_apply {} {
-  eco_gate spare_g0_nand2_0 {A net1597 B _11383_} eco_check_first
-  eco_gate spare_g0_nand2_0 {A net1597 B _11354_} eco_check_second
+  eco_gate spare_g0_nand2_0 {A spare_g0_hi B spare_g0_hi} eco_check_first
+  eco_gate spare_g0_nand2_0 {A spare_g0_lo B spare_g0_hi} eco_check_second
 }
