@@ -879,10 +879,11 @@ and ``tielo``, and the tie nets are ``spare_g<N>_hi`` and ``spare_g<N>_lo``.
 A fix takes the cells of the group nearest to the logic it changes, moves
 their inputs off the tie nets and connects their outputs.
 
-ECO 1 (release 1.2) uses six cells of ``spare_g0``: both ``NAND2x1``,
-``nor2_0``, ``inv_0``, ``oai21`` and ``ao22``, and ties three inputs to the
-group's ``spare_g0_hi`` net (``eco/eco_1.tcl``). Groups 1 to 17 and the
-other seven cells of group 0 are still free in that build.
+ECO 1 (release 1.2, commit 0a4c30e) used six cells of ``spare_g0``: both
+``NAND2x1``, ``nor2_0``, ``inv_0``, ``oai21`` and ``ao22``, and tied three
+inputs to the group's ``spare_g0_hi`` net (``eco/eco_1.tcl`` of that
+commit). From release 1.3 its change is in the RTL, so every spare of the
+mainline build is free.
 
 Top clock tree
 ~~~~~~~~~~~~~~

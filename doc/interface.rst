@@ -222,7 +222,7 @@ reads zero.
    * - 0x000
      - ID
      - RO
-     - 0x53444501 (0x53444502 with ECO 1)
+     - 0x53444502
      - constant, the revision in bits 7:0
    * - 0x004
      - CTRL
@@ -255,8 +255,8 @@ reads zero.
      - SHIFT
      - RW
      - 0
-     - bits 3:0 shift, 0 to 8. A write above 8 ends with ``pslverr`` and
-       changes nothing (with ECO 1 it sets 8 and ends without ``pslverr``).
+     - bits 3:0 shift, 0 to 8. A write above 8 sets 8 and ends without
+       ``pslverr``.
    * - 0x020
      - P_X01
      - RW
@@ -328,9 +328,10 @@ Errors
   come back from the core.
 
 Other rules
-  A SHIFT write whose whole 32-bit value is above 8 ends with ``pslverr``
-  (with ECO 1 it is clamped, see below). Writes to read-only registers are
-  ignored without ``pslverr``.
+  A SHIFT write whose whole 32-bit value is above 8 sets SHIFT to 8, ends
+  without ``pslverr`` and reads zero in its access phase. A COMMIT after it
+  sends shift 8 with the bundle. Writes to read-only registers are ignored
+  without ``pslverr``.
   STATUS.COMMIT_BUSY covers only a COMMIT that you write, not the automatic
   resend after a reset. TRK_READ reads back the region of the last read that
   completed. A tracker access in the first few pclk cycles after a core reset
@@ -346,16 +347,17 @@ APB timing
 ECO 1
 -----
 
-ECO 1 changes two register behaviours as a metal-only change of release
-1.1's routed top. The slices, the trackers, the frame bus, every port, every
-other register and all timing stay as in release 1.1.
+Release 1.2 added the SHIFT clamp and ID revision 2 to release 1.1's routed
+top as ECO 1, in metal only. From release 1.3 both are in the RTL and the
+base layers, and the function at the ports is release 1.2's. Read ID to tell
+the builds apart.
 
 .. list-table::
    :header-rows: 1
 
    * - Access
      - Release 1.1
-     - ECO 1 (release 1.2)
+     - Release 1.2 and later
    * - SHIFT write of 0 to 8
      - written, no ``pslverr``
      - written, no ``pslverr``
@@ -368,13 +370,6 @@ other register and all timing stay as in release 1.1.
    * - ID read
      - 0x53444501
      - 0x53444502
-
-Read ID to tell the builds apart. ``make`` builds release 1.1's database from
-the frozen RTL (``build/sde_top``), and ``make eco-build`` builds ECO 1 on top
-of it from the patches in ``eco/`` (``build/eco_1``). ``make handoff`` writes
-release 1.1's hand-off views and ``make eco-handoff`` those of ECO 1. A COMMIT after a clamped write sends
-shift 8 with the bundle, and the blocks that use that bundle are solved with
-shift 8.
 
 Resets
 ------

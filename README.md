@@ -117,15 +117,24 @@ as any value (`runs/top_equiv.rst`).
 
 ## ECO 1 and release 1.2
 
-ECO 1 is a scripted stage on release 1.1's routed and filled top
-(`flow/sde_top/eco.tcl` with the edits of `eco/eco_1.tcl`). It rewires six
-spare cells of the group beside the APB registers and seven existing cells,
-and routes the 17 nets whose pins changed again (`runs/eco_1.rst`). Its
-sign-off configuration `signoff/sde_top_eco.toml` includes the top's locked
-limits and freezes release 1.1's ports, pins, pin order, outline,
-placement, base layers, clock tree and every layer from V7 up. Figures below
-come from the ECO's whole run in release 1.2's `make signoff` unless the run
-column says otherwise.
+ECO 1 was a scripted stage on release 1.1's routed and filled top
+(`flow/sde_top/eco.tcl` with the edits of `eco/eco_1.tcl` at commit 0a4c30e).
+It rewired six spare cells of the group beside the APB registers and seven
+existing cells, and routed the 17 nets whose pins changed again
+(`runs/eco_1.rst`). Its sign-off configuration `signoff/sde_top_eco.toml`
+included the top's locked limits and froze release 1.1's ports, pins, pin
+order, outline, placement, base layers, clock tree and every layer from V7
+up. Figures below come from the ECO's whole run in release 1.2's
+`make signoff` unless the run column says otherwise, and the targets in that
+column are those of commit 0a4c30e.
+
+From release 1.3 the SHIFT clamp and ID revision 2 are in the RTL and the
+main testbench, which runs `shift_clamp` among its twelve runs, and ECO 1's
+patches, edits, generators and sign-off configuration are no longer in the
+mainline. To build ECO 1 again, you check out commit 0a4c30e with the
+sign-off lock folder beside the clone as it stood at that release, and run
+the ECO targets that `eco/README.rst` of that commit lists (`make eco-build`,
+then `signoff run signoff/sde_top_eco.toml`).
 
 | Target | Limit or goal | ECO 1 | Release 1.1's top | Run |
 |---|---|---|---|---|
@@ -149,10 +158,14 @@ column says otherwise.
 The ECO's release run fails on the `tool:` IR item alone, which a release
 cannot leave open, and the slice of release 1.2 keeps release 1.1's release
 verdict, which fails on its mutant score by the top testbench alone, so
-sign-off's release bars still refuse release 1.2 (`runs/release_1_2.rst`). CI runs the patched testbench, the ECO stage
-through routing, its comparison with release 1.1 and both proofs, and
-`make signoff` runs the ECO's whole sign-off and flat timing on its layout.
-`make eco-handoff` writes the hand-off views of the ECO's top.
+sign-off's release bars still refuse release 1.2 (`runs/release_1_2.rst`).
+
+The ECO stage stays in the flow for the next ECO, which is named by its edit
+file (`eco/README.rst`). CI runs the stage through routing on the top that
+it routed, with a test edit file that wires spares of the spine only among
+themselves and to their own tie nets, compares the result with its start,
+and shows that bad layouts fail the comparison and bad edit files stop the
+stage.
 
 ## Open items
 
@@ -195,9 +208,9 @@ from outside the repository but the ASAP7 kit in `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model checks, source, testbench, coverage and mutant checks of both levels, the flow of both levels through detailed routing with its gate on slack and router violations, floorplan, SLVT, equivalence and early sign-off checks, the scan shift and reset simulations of both netlists, the velocity-latency test, and ECO 1: its patched testbench on the patched and the frozen RTL, its stage through routing, its layout comparison and both its proofs |
-| `make signoff` | both levels from a clean build to GDS and then ECO 1, the whole sign-off runs of the slice, the top and the ECO, flat timing of the release and of the ECO, port budgets, the own checks, the spread drop check, the ECO's comparison and proof, and the hand-off views; its last lines give each run's verdict and each script's result, and say signed off only where every run says SIGNOFF PASS; it runs outside CI, and `SIGNOFF_FLAGS=--record` records every run |
-| `make bench` | the eleven top testbench runs |
+| `make ci` | the test command: model checks, source, testbench, coverage and mutant checks of both levels, the flow of both levels through detailed routing with its gate on slack and router violations, floorplan, SLVT, equivalence and early sign-off checks, the scan shift and reset simulations of both netlists, the velocity-latency test, and the ECO stage through routing with a test edit file, its layout comparison and its refusals on bad inputs |
+| `make signoff` | both levels from a clean build to GDS, the whole sign-off runs of the slice and the top, flat timing, port budgets, the own checks, the spread drop check and the hand-off views; its last lines give each run's verdict and each script's result, and say signed off only where every run says SIGNOFF PASS; it runs outside CI, and `SIGNOFF_FLAGS=--record` records every run |
+| `make bench` | the twelve top testbench runs |
 | `make slice-final`, `make top-final` | each level's flow through detailed routing |
 | `make slice-gds`, `make top-gds` | the GDS of each level |
 | `make handoff` | for each level the GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and SDC by mode, with a manifest, in `build/handoff`; it runs `make liberty-check`, which compares the top's Liberty with static timing of the routed top |
@@ -211,7 +224,7 @@ from outside the repository but the ASAP7 kit in `$FLOW_HOME/platforms/asap7`.
 | `make slice-drc-full`, `make top-drc-full` | the flow's KLayout deck, section by section from M2 to V9, over every shape of a level's GDS (a diagnostic; most sections take minutes, V1 over two hours) |
 | `make slice-check`, `make top-check` | floorplan and scan checks of a placed level |
 | `make cases` | regenerate the test cases from the reference model |
-| `make eco-build`, `make eco-bench`, `make eco-layout`, `make eco-compare`, `make eco-equiv`, `make eco-handoff` | ECO 1 on release 1.1's routed top: the patched copy, its testbench, the metal-only stage, its comparison with release 1.1, its proof and its hand-off views (`eco/README.rst`) |
+| `make eco-layout`, `make eco-compare`, `make eco-compare-check`, `make eco-layout-check` | an ECO on the routed top, named by its edit file in `ECO`: the metal-only stage, its comparison with its start and that comparison on bad copies, and the stage on bad edit files (`eco/README.rst`) |
 
 `build/` holds every generated file and is never committed. The documents are
 in `doc/`: the specification, the interface guide, the floorplan guide, the
