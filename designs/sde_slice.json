@@ -74,7 +74,8 @@
       "+test=malformed",
       "+test=same_region",
       "+test=flags",
-      "+test=weak_flow"
+      "+test=weak_flow",
+      "+test=shift_clamp"
     ],
     "instance": "dut.u_slice_nw",
     "timescale": "1ns/1ps"

@@ -4,7 +4,9 @@ IR_SPREAD_DIR ?= $(BUILD)/$(TOP)/ir_spread
 IR_SPREAD_DEF ?= $(TOP_DIR)/6_final.def
 IR_SPREAD_POWER ?= $(BUILD)/signoff/$(TOP)/power/instances.tsv
 IR_SPREAD_SOURCES ?= signoff/$(TOP).toml
-IR_SPREAD_SLICE_MW ?= 218.7
+# The slice draws what its own sign-off run measured on the workload.
+IR_SPREAD_SLICE_RUN ?= $(BUILD)/signoff/$(SLICE)/report.json
+IR_SPREAD_SLICE_MW ?= $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' $(IR_SPREAD_SLICE_RUN) 2> /dev/null)
 # Each macro's power on top of the table's, as the sign-off files give it (name and mW)
 IR_SPREAD_MACRO_MW ?= sde_slice $(IR_SPREAD_SLICE_MW) fakeram7_2048x39 2.5
 IR_SPREAD_LIB ?= $(BUILD)/sde_slice/views/sde_slice_TT.lib
@@ -41,6 +43,8 @@ define ir_spread
 endef
 
 top-ir-spread: $(IR_SPREAD_CUT_LEF)
+	@test -n "$(IR_SPREAD_SLICE_MW)" || { echo "ir-spread: no slice power in $(IR_SPREAD_SLICE_RUN); run the slice's sign-off or set IR_SPREAD_SLICE_MW"; exit 1; }
+	@echo "ir-spread: each slice at $(IR_SPREAD_SLICE_MW) mW"
 	$(call ir_spread,$(IR_SPREAD_DIR)/run,$(IR_SPREAD_LIMIT),$(IR_SPREAD_BUMP_OPTIONS))
 
 # Bad input: the same layout against a limit of 0.3% must fail on the limit.

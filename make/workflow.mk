@@ -42,6 +42,8 @@ ci-checks:
 	python3 tests/floorplan_check_top/run_tests.py
 	! python3 scripts/ci_gate.py --level sde_slice --timing tests/cases/ci_gate/violated.rpt --pending tests/cases/ci_gate/pending
 	$(MAKE) model-test
+	$(MAKE) slice-bench-gate-check
+	$(MAKE) -f Makefile -f tests/unit/spine_control/spine_control.mk spine-control-test spine-control-selftest
 
 # layout of each level through detailed routing, then its checks
 ci-slice-layout: $(SLICE_DIR)/6_final.odb
@@ -101,7 +103,8 @@ $(SLICE_DIR)/reports/hold_gap.txt $(TOP_DIR)/reports/hold_gap.txt: export GAP_CO
 # sign-off printed it and each script's result, and the design counts as signed off
 # only where every run says SIGNOFF PASS and every script passes.
 SIGNOFF_FLAGS ?=
-SIGNOFF_SCRIPTS := flat-timing port-budgets slice-check top-check latency scan-shift reset-xcheck top-ir-spread handoff
+SIGNOFF_SCRIPTS := flat-timing port-budgets slice-check top-check latency scan-shift reset-xcheck top-ir-spread handoff \
+  power-table power-table-check
 .PHONY: signoff
 signoff:
 	$(MAKE) slice-handoff

@@ -59,3 +59,32 @@ the slice's outline.
    * - ``sde_top``
      - 412.614 x 360.450
      - 148,726.7
+
+Release 1.3
+-----------
+
+The RTL of release 1.3 is frozen at commit f02c3fe ("Gate each bank's clock
+with its registered access enable"). Two changes went in after the freeze
+above, each with its reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reason
+     - Change
+   * - ECO 1 of release 1.2 (runs/eco_1.rst), which a new revision of the
+       base layers carries into the RTL
+     - ``sde_apb_regs`` clamps SHIFT writes above 8 to 8 without
+       ``pslverr``, and ID reads 0x53444502 (commit 114e462). The main
+       testbench is the locked one of release 1.2.
+   * - The power table of runs/power_recovery.rst: the 32 banks' clock pins
+       drew 120.6 mW of the slice's 219.9 mW while each bank is accessed in
+       6.19% of the workload's cycles
+     - ``sde_bank`` clocks its macro through a clock gate enabled by the
+       registered access enable, with ``scan_en`` as its test enable, and
+       ``sde_slice`` passes ``scan_en`` to the banks (commit f02c3fe). The
+       plan was reviewed first (design review, section Bank clock gating
+       review).
+
+The function at the ports is release 1.2's. Both levels are rebuilt from
+this commit for the release runs of runs/release_1_3.rst.

@@ -7,6 +7,11 @@ synth = "build/sde_slice/synth/sde_slice.v"
 def = "build/sde_slice/6_final.def"
 gds = "build/sde_slice/6_final.gds"
 
+# Power on the sustained workload at TT, release 1.3 (219.9 mW at release 1.2)
+[[goal]]
+figure = "power_mw"
+max = 140.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sde_slice.sdc"]
