@@ -259,6 +259,18 @@ repair covers. Hanging the memories on the nearest register leaf after the
 tree was tried instead, and made them 90 to 215 ps late, with slews of up to
 478 ps.
 
+From release 1.3 each bank's clock pin is driven by a clock gate of its own
+(``u_set[s].u_bank[b].u_ram.u_clock_gate``), so the tree has 35 gates: the
+two pipe gates, the loader's write gate and the 32 bank gates. The tree
+builder takes each bank gate's clock pin as a sink and hangs it early by the
+gate's own delay, and the gate's output drives only the long wire to its
+bank's pin. The layout may size and swap the gates, and the bank pins still
+see slews of up to 111 ps at SS. On the development build of release 1.3 the
+banks' clock pins arrived 12 ps before to 17 ps after the registers' mean at
+SS (flow report ``clock 6_final: banks``), against 24 ps before to 0 ps after
+at release 1.2, so the bank read into the crossbar keeps 58 ps of setup
+slack at SS instead of 90 ps. The tables above are release 1.2's.
+
 Plan the top around these figures, which sign-off measured on the routed
 slice:
 

@@ -52,3 +52,4 @@ release_1_1,sde_top,sign-off (release),18.3,0.0,10.8,0,0,6094,37325
 eco_1,sde_top,ECO routed (flow timing),8.1,0.0,11.0,0,0,6094,37325
 release_1_2,sde_top_eco,sign-off (whole),18.9,0.0,10.8,0,0,6094,37325
 release_1_2,sde_top_eco,sign-off (release),18.9,0.0,10.8,0,0,6094,37325
+top_cts_late_leaves,sde_top,routed (flow timing),6.2,0.0,8.4,0,0,,

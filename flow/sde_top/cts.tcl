@@ -132,10 +132,27 @@ puts [format "tree: core registers' mean arrival %.1f ps at the slow corner" $::
 # its flops, which drive the frame-bus outputs, came 38 ps after the port
 # registers' mean at SS, over the 35.7 ps that sign-off allows.
 foreach station {u_fbus_st1 u_fbus_st3} {
+  set moved {}
+  set last_offset ""
   for {set level 0} {$level <= 3} {incr level} {
     set offset [expr {[register_mean $station.*] - $::register_mean}]
     puts [format "tree: %s flops at %+.1f ps from the mean, %d levels up" $station $offset $level]
+
+    # Take a level back where it brought the flops no earlier. On one tree
+    # three levels up left station 3 later and spread its flops over 110 ps.
+    if {$last_offset ne "" && $offset >= $last_offset} {
+      foreach move $moved {
+        lassign $move input net
+        $input connect $net
+      }
+      estimate_parasitics -placement
+      puts [format "tree: %s back to %+.1f ps, %d levels up" $station \
+        [expr {[register_mean $station.*] - $::register_mean}] [expr {$level - 1}]]
+      break
+    }
     if {($level > 0 && $offset <= -$station_clock_lead) || $level == 3} break
+    set last_offset $offset
+    set moved {}
     set station_leaves {}
     foreach inst [$block getInsts] {
       if {[string match $station.* [$inst getName]] && [[$inst getMaster] isSequential]} {
@@ -149,8 +166,10 @@ foreach station {u_fbus_st1 u_fbus_st3} {
     }
     dict for {name leaf} $station_leaves {
       set input [$leaf findITerm A]
-      foreach iterm [[$input getNet] getITerms] {
+      set net [$input getNet]
+      foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal] && [bus_repeater [$iterm getInst]]} {
+          lappend moved [list $input $net]
           $input connect [[[$iterm getInst] findITerm A] getNet]
         }
       }
@@ -160,6 +179,108 @@ foreach station {u_fbus_st1 u_fbus_st3} {
 }
 set ::register_mean [register_mean *]
 puts [format "tree: core registers' mean arrival %.1f ps with the stations moved" $::register_mean]
+
+# Move the latest leaf whose registers come more than late_leaf_limit after
+# the mean onto an earlier net of its clock, one leaf at a time, where that
+# brings its registers nearer the mean and its input slew stays within
+# late_leaf_slew. One tree of this top put a
+# branch through the spine that clocked station 2 and part of the ingest
+# registers 90 ps after the mean, and the ingest's port registers then needed
+# more hold delay at FF than their setup budget leaves.
+proc leaf_mean {leaf} {
+  set arrivals {}
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![[$inst getMaster] isSequential] || [[$inst getMaster] getType] eq "BLOCK"} continue
+    set arrival [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      lappend arrivals $arrival
+    }
+  }
+  if {![llength $arrivals]} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc clock_tag {name} {
+  if {[regexp {_(clk|pclk|_[0-9]+_)$} $name -> tag]} {
+    return $tag
+  }
+  return ""
+}
+
+# Try a late leaf on each candidate net and keep the one that brings its
+# registers nearest the mean, if that is nearer than where it stood.
+proc move_leaf {leaf before candidates} {
+  set input [$leaf findITerm A]
+  set old_net [$input getNet]
+  set best [list [expr {abs($before - $::register_mean)}] $old_net $before 0.0]
+  foreach net $candidates {
+    $input connect $net
+    estimate_parasitics -placement
+    set after [leaf_mean $leaf]
+    set slew [get_property [get_pins [$leaf getName]/A] slew_max_rise]
+    if {$slew <= $::late_leaf_slew && abs($after - $::register_mean) < [lindex $best 0]} {
+      set best [list [expr {abs($after - $::register_mean)}] $net $after $slew]
+    }
+  }
+  $input connect [lindex $best 1]
+  estimate_parasitics -placement
+  return [expr {[lindex $best 1] ne $old_net ? [lrange $best 1 end] : ""}]
+}
+
+set tried {}
+for {set move 1} {$move <= $late_leaf_moves} {incr move} {
+  set latest ""
+  foreach inst [$block getInsts] {
+    if {![bus_repeater $inst] || ![string match clkbuf_* [$inst getName]] || [$inst getName] in $tried} continue
+    set mean [leaf_mean $inst]
+    if {$mean ne "" && $mean - $::register_mean > $late_leaf_limit && ($latest eq "" || $mean > [lindex $latest 1])} {
+      set latest [list $inst $mean]
+    }
+  }
+  if {$latest eq ""} break
+  lassign $latest leaf before
+
+  # Candidates: the net above the leaf's driver, and the nets of the same
+  # clock within reach whose drivers switch early enough to take the lateness out.
+  set tag [clock_tag [$leaf getName]]
+  set input_pin [get_pins [$leaf getName]/A]
+  set wanted [expr {[get_property $input_pin arrival_max_rise] - ($before - $::register_mean)}]
+  lassign [$leaf getLocation] leaf_x leaf_y
+  set candidates {}
+  foreach iterm [[[$leaf findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [bus_repeater [$iterm getInst]]} {
+      lappend candidates [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  set nearby {}
+  foreach inst [$block getInsts] {
+    if {$inst eq $leaf || ![bus_repeater $inst] || ![string match clkbuf_* [$inst getName]]} continue
+    if {[clock_tag [$inst getName]] ne $tag} continue
+    lassign [$inst getLocation] x y
+    set distance [ord::dbu_to_microns [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]]
+    if {$distance > $late_leaf_reach} continue
+    set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+    if {$arrival > $wanted || $arrival < $wanted - 40.0} continue
+    lappend nearby [list $distance [[$inst findITerm Y] getNet]]
+  }
+  foreach entry [lrange [lsort -real -index 0 $nearby] 0 3] {
+    lappend candidates [lindex $entry 1]
+  }
+  set result [move_leaf $leaf $before [lsort -unique $candidates]]
+  if {$result eq ""} {
+    lappend tried [$leaf getName]
+    puts [format "tree: %s stays at %+.1f ps, %d candidate nets" [$leaf getName] [expr {$before - $::register_mean}] [llength $candidates]]
+  } else {
+    lassign $result net after slew
+    puts [format "tree: %s from %+.1f to %+.1f ps on %s, input slew %.1f ps" [$leaf getName] \
+      [expr {$before - $::register_mean}] [expr {$after - $::register_mean}] [$net getName] $slew]
+  }
+  set ::register_mean [register_mean *]
+}
+puts [format "tree: core registers' mean arrival %.1f ps with the late leaves lifted" $::register_mean]
 
 # Keep the stations' flops, bus drivers and port buffers where they stand from
 # here on, because the three cycles of the frame bus rest on their strips and

@@ -79,6 +79,10 @@ set hold_margin 5
 # Clock the first and last frame-bus stations at least 10 ps before the
 # registers' mean in the tree's placement estimate.
 set station_clock_lead 10.0
+set late_leaf_limit 20.0
+set late_leaf_slew 150.0
+set late_leaf_moves 200
+set late_leaf_reach 40.0
 
 # Aim each slice's registers 10 ps before the top's register mean in the tree's
 # placement estimate, because routing and extraction put the delayed slice pins
