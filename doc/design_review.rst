@@ -211,8 +211,11 @@ column name the run that gave them (runs/power_recovery.rst).
      - medium
      - Let the layout size the clock gates (the flow already allows it) and
        report the slew at the 32 bank clock pins.
-     - The flow's ``banks`` group reports the slew at the end of each run,
-       and sign-off's clock slew and electrical checks pass.
+     - The flow's ``banks`` group reports the slew at the end of each run:
+       up to 110.9 ps at SS on the development build, as at release 1.2
+       (111.1 ps), against the macros' limit of 227 ps. The layout sized or
+       swapped the gates where it needed to. Sign-off's clock slew and
+       electrical checks pass.
    * - G4
      - An access registered in the cycle before reset entry still clocks its
        bank at the first reset edge, which the plan denied, and no test

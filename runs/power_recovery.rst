@@ -163,3 +163,116 @@ return, and the slice's goal of 140 mW cannot be met without it. The fixed
 per-macro figure is the specification's and no design change moves it. The
 accumulators' register files are read and written in 68.6% of the cycles,
 and their clock is the pipe's gated clock, which runs in 91.6%.
+
+Measure 1: bank clock gates
+---------------------------
+
+Each bank now takes its clock from a gate enabled by the register that drives
+its chip enable (specification, section Resets and clock gates; design
+review, section Bank clock gating review). A bank's clock pin then runs in
+6.20% of the cycles instead of 100.04%, and its power falls from 3.90 mW to
+0.36 mW. The figures below are from the development build's sign-off runs
+(slice whole run, top ``--only power``) and are estimates like those above.
+
+.. list-table:: Power by class at TT after the bank gates, mW
+   :header-rows: 1
+
+   * - Class
+     - Slice
+     - Share
+     - Change
+   * - Macro clock pins
+     - 21.3
+     - 20.1%
+     - -113.1
+   * - Macro accesses
+     - 0.1
+     - 0.1%
+     - 0.0
+   * - Fixed per-macro figure
+     - 34.4
+     - 32.4%
+     - 0.0
+   * - Registers
+     - 24.0
+     - 22.6%
+     - +0.1
+   * - Clock tree and gates
+     - 6.3
+     - 6.0%
+     - -0.7
+   * - Other cells
+     - 15.6
+     - 14.7%
+     - -0.1
+   * - Leakage
+     - 4.5
+     - 4.2%
+     - 0.0
+   * - Total
+     - 106.1
+     -
+     - -113.8
+
+The clock tree lost 0.7 mW because 32 gates with one short output net each
+replaced the banks' leaf nets, which the free clock had driven in every
+cycle. The banks' unit, fixed figure included, fell from 157.6 mW to
+44.6 mW. The top takes each slice at the 106.1 mW of the slice's own run and
+reads 463.3 mW for the block, so both goals are met: 106.1 mW against 140 mW
+and 463.3 mW against 600 mW.
+
+The cost: the bank read into the crossbar's pipe registers keeps +58.3 ps of
+setup slack at SS instead of +89.8 ps, the slice's worst setup slack is
++23.5 ps (+24.8 ps at release 1.2) and its worst hold slack +8.5 ps at FF
+(+7.1 ps). The slice gained 143 hold cells (5,525 against 5,382) and 17 um2
+of cell area (19,471 um2 against 19,454 um2 in the flow's report), with the
+outline unchanged.
+
+Classes above 5% after the bank gates
+-------------------------------------
+
+Every class of the slice above 5% of its power was looked at again. The top
+spends 91.6% of its power in the four slices, and none of its own classes
+reaches 5% (registers 14.7 mW, 3.2%), so its measures are the slice's.
+
+Fixed per-macro figure, 34.4 mW (32.4%)
+   The specification's figure for each macro instance. No design change
+   moves it, so no measure was taken.
+
+Registers, 24.0 mW (22.6%)
+   Two thirds of it is in the FFT stages, whose delay lines shift at every
+   edge of the pipe clock: their data inputs change in 43% of the clocked
+   cycles, and the pipe clock already stops when the pipe is idle (it runs
+   in 91.7% of the cycles). The groups that hold their value while clocked
+   are few and small: the pipes' tag queues (192 flops, 0.28 mW, whose data
+   never changes on the workload), the banks' address registers on the free
+   clock (256 flops, 0.56 mW) and the input data registers (128 flops,
+   0.26 mW). Gating all of them would save at most 1.1 mW (1% of the slice),
+   against another change to the clock structure, so no measure was taken.
+
+Macro clock pins, 21.3 mW (20.1%)
+   7.5 mW of it is the gated banks' and 13.8 mW the accumulators' register
+   files'. Their two clock pins follow the pipe clock (91.7% of the cycles)
+   and their read and write enables are high in 68.6% of the cycles, so
+   gating each clock pin with its enable would save at most 25% of 13.8 mW,
+   3.4 mW (3% of the slice). It was not taken in this release because it is
+   a second change to the clock structure, on enables that the accumulator
+   forms in the same cycle, for a figure that the goal does not need. It is
+   the next candidate.
+
+Other cells, 15.6 mW (14.7%)
+   The layout's power recovery (``repair_timing -recover_power 50`` after the
+   clock tree's hold repair, with and without a setup margin of 10 ps) was
+   run on the development slice and changed no cell. Of this class, 7.7 mW
+   is in x1 cells and 6.2 mW in x2 cells, which are the smallest sizes that
+   the flow allows (the platform's xp and x1p cells are barred to ease
+   routing). The change was not kept.
+
+Clock tree and gates, 6.3 mW (6.0%)
+   The tree is built from ``BUFx12_ASAP7_75t_L`` alone, with the skew bound
+   to 30 ps, and the top balances each slice by the insertion delay of its
+   timing views (run record ``top_clock_balance``). A tree of smaller buffers
+   would change both and reopen the top's clock balance for at most part of
+   6.3 mW, so no measure was taken.
+
+Leakage, 4.5 mW (4.2%), stays below 5%; 4.4 mW of it is the macros' own.
