@@ -62,8 +62,9 @@ POWER_TABLE_DIR ?= $(BUILD)/power
 power-table:
 	@mkdir -p $(POWER_TABLE_DIR)
 	@for level in $(SLICE) $(TOP); do \
-	  case $$level in $(SLICE)) kind=slice; netlist=$(SLICE_DIR)/6_final.v;; *) kind=top; netlist=$(TOP_DIR)/6_final.v;; esac; \
-	  python3 -B scripts/power_table.py $(POWER_TABLE_RUNS)/$$level --config signoff/$$level.toml --level $$kind \
+	  case $$level in $(SLICE)) kind=slice; netlist=$(SLICE_DIR)/6_final.v; blocks="";; \
+	    *) kind=top; netlist=$(TOP_DIR)/6_final.v; blocks="--block $(SLICE)=$(POWER_TABLE_RUNS)/$(SLICE)/report.json";; esac; \
+	  python3 -B scripts/power_table.py $(POWER_TABLE_RUNS)/$$level --config signoff/$$level.toml --level $$kind $$blocks \
 	    --netlist $$netlist --json $(POWER_TABLE_DIR)/$$level.json > $(POWER_TABLE_DIR)/$$level.txt || exit 1; \
 	  sed -n '1,12p' $(POWER_TABLE_DIR)/$$level.txt; \
 	done

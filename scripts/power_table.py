@@ -153,6 +153,8 @@ def main():
     parser.add_argument("--level", choices=["slice", "top"], required=True)
     parser.add_argument("--clock-ghz", type=float, default=1.4)
     parser.add_argument("--netlist", type=Path, help="the final netlist, to give unnamed cells the unit that they drive")
+    parser.add_argument("--block", action="append", default=[], metavar="CELL=REPORT",
+                        help="a hardened block that draws what its own sign-off report gives")
     parser.add_argument("--json", type=Path, help="write the figures here too")
     args = parser.parse_args()
 
@@ -161,6 +163,11 @@ def main():
         if not needed.is_file():
             fail(f"{needed} is missing")
     figures = read_config(args.config)
+    for block in args.block:
+        cell, _, report_path = block.partition("=")
+        if not Path(report_path).is_file():
+            fail(f"no sign-off report {report_path} for the block {cell}")
+        figures.setdefault(cell, json.loads(Path(report_path).read_text())["figures"]["power_mw"])
     energies = {cell: pins for cell, pins in map(clock_energy, sorted((args.run / "power").glob("macro*.lib"))) if pins}
     if not energies:
         fail(f"no macro view in {args.run / 'power'} has clock pin power")
