@@ -13,20 +13,22 @@ from north to south through three pipeline stations.
 
 ![Routed top level, drawn by `make picture`](doc/images/sde_top_layout.png)
 
-**Sign-off status.** Release 1.2 is commit 0a4c30e: release 1.1 (commit
-5c135e8) with ECO 1, a metal-only change of the top that clamps SHIFT writes
-above 8 to 8 and sets the ID revision to 2 (see the interface guide, section
-ECO 1). One `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of
-that commit rebuilt release 1.1 byte for byte and then the ECO, and ran every
-whole sign-off (`runs/release_1_2.rst`). The slice is signed off: its whole
-run says SIGNOFF PASS. The whole runs of release 1.1's top and of the ECO's
-top are OPEN on static IR drop alone, an item where the sign-off command
-cannot serve this design (see below); every other check passes, levels
-included. Flat timing of both levels, on release 1.1's top and on the ECO's,
-has no failing end, and every slice port keeps its budget in all four
-placements. The RTL is frozen at commit eca9945 (run record
-`runs/rtl_freeze.rst`), and the ECO's RTL change is a patch in `eco/`. Every
-open item is listed in `signoff/pending` with its figure and cause.
+**Sign-off status.** Release 1.3 is commit 0e74e40 (records to the
+closing commit of `runs/release_1_3.rst`): a new revision of the base layers
+that gates each SRAM bank's clock in the cycles in which it is neither read
+nor written, and carries ECO 1 of release 1.2 (SHIFT writes above 8 clamp to
+8, ID 0x53444502) in the RTL. Its function at the ports is release 1.2's. One
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of that commit
+rebuilt both levels and ran every whole sign-off and own script
+(`runs/release_1_3.rst`). The slice is signed off: its whole run says
+SIGNOFF PASS. The top's whole run is OPEN on the static drop of VDD alone,
+an item where the sign-off command cannot serve this design (see below);
+every other check passes, levels included. Flat timing of both levels has no
+failing end, and every slice port keeps its budget in all four placements.
+The slice draws 106.1 mW and the block 463.3 mW at TT on the sustained
+workload, against 219.9 mW and 914.2 mW at release 1.2 (`runs/power_recovery.rst`).
+The RTL of release 1.3 is frozen at commit f02c3fe (`runs/rtl_freeze.rst`).
+Every open item is listed in `signoff/pending` with its figure and cause.
 
 ## RTL freeze and outline
 
@@ -41,65 +43,89 @@ level's floorplan and as goals of the limits (`runs/floorplan_fixed_outlines.rst
 
 ## Targets and results
 
-Every figure below is release 1.1's, from its whole runs (`runs/release_1_1.rst`),
-and release 1.2's `make signoff` gave the same figures on the same layouts.
-The slice of release 1.2 is release 1.1's. Its top is the ECO's, whose own
-figures are in the next section and differ from the top column below only
-where that section says. `runs/signoff.csv` holds the figures of the three
-whole runs. CI builds the same layouts byte for byte, and passed in 575 s
-on commit 544c3e6 with an empty HOME, ECO 1 included. "Whole sign-off" is
-that level's `signoff run`. Memory timing and power rest on typical-only SRAM
-views derated by 10%, so those figures are estimates.
+Every figure below is release 1.3's, from the whole runs of its `make signoff`
+(`runs/release_1_3.rst`), unless the run column says otherwise. `runs/signoff.csv`
+holds the figures of both whole runs. "Whole sign-off" is that level's
+`signoff run`. Memory timing and power rest on typical-only SRAM views
+derated by 10%, so those figures are estimates.
 
-| Target | Limit | Slice | Top | Run |
+| Target | Limit or goal | Slice | Top | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | OPEN (IR drop only, `tool:`) | whole sign-off |
-| Setup at SS, 714 ps, 5% OCV, 21 ps | WNS >= 0 | +24.8 ps | +18.3 ps | whole sign-off |
-| Hold, 8 ps | WNS >= 0, and at least +5 ps kept | +32.6 ps (SS), +7.1 ps (FF) | +22.7 ps (SS), +10.8 ps (FF) | whole sign-off (`runs/hold_margin.rst`) |
-| Scan shift at 200 MHz | met | +1,749 ps setup | +1,909 ps setup | whole sign-off |
-| Clock slew at TT | at most 60 ps | 33.3 ps | 26.0 ps | whole sign-off |
-| Port skew of clk at SS | at most 35.7 ps | 12.6 ps | 25.5 ps | whole sign-off |
-| Flat timing across both levels, SS and FF, func and shift | no failing end | | none; worst +6.5 ps setup (SS) and +9.8 ps hold (FF); across the slice pins at least +50.7 ps setup and +35.4 ps hold | `make flat-timing` (`runs/flat_timing.rst`) |
-| Slice registers against the top's, flat | within 10 ps at SS | | +4.1 to +5.6 ps at SS, +0.9 to +2.8 ps at FF | `make flat-timing` (`runs/top_clock_balance.rst`) |
-| Slice port budgets in all four placements | no bit below its budget | | none | `make port-budgets` (`runs/slice_port_budgets.rst`) |
-| Static IR drop | slice 1.0%, top 1.5%, both levels together 2.5% | 0.73% VDD, 0.55% VSS | sign-off 4.46% VDD, 3.07% VSS (open, point load); at most 1.02% with the load spread | whole sign-off; `make top-ir-spread` (see below) |
-| DRC | clean | pass (52 windows) | pass (311 of 1,554 windows) | whole sign-off |
-| Interconnect rules of the flow's deck over every shape | no M4.S.2 marker | none in M2 to M9 and V2 to V9 on the release 1.0 layout; V1 stopped unfinished after 2.4 hours | none in M2 to M9 and V2 to V9 on the release 1.0 layout; V1 stopped unfinished after 1.9 hours | `make slice-drc-full`, `make top-drc-full` (`runs/slice_pdn_bank_vias.rst`), not rerun on release 1.1 |
+| Sign-off verdict | SIGNOFF PASS | PASS | OPEN (VDD drop only, `tool:`) | whole sign-off |
+| Power at TT, sustained workload | slice at most 140 mW, block at most 600 mW | 106.1 mW (219.9 mW at release 1.2) | 463.3 mW for the block with its four slices (914.2 mW) | whole sign-off, goals (estimate) |
+| Setup at SS, 714 ps, 5% OCV, 21 ps | WNS >= 0 | +23.5 ps | +7.6 ps | whole sign-off |
+| Hold, 8 ps | WNS >= 0, and at least +5 ps kept | +31.6 ps (SS), +8.5 ps (FF) | +22.8 ps (SS), +10.9 ps (FF) | whole sign-off |
+| Scan shift at 200 MHz | met | +1,747 ps setup | +1,788 ps setup | whole sign-off |
+| Clock slew at TT | at most 60 ps | 34.4 ps | 27.3 ps | whole sign-off |
+| Port skew of clk at SS | at most 35.7 ps | 19.7 ps | 20.2 ps | whole sign-off |
+| Flat timing across both levels, SS and FF, func and shift | no failing end | | none; worst +7.6 ps setup (SS) and +5.8 ps hold (FF); across the slice pins at least +82.4 ps setup (SS) and +47.3 ps hold (FF) | `make flat-timing` |
+| Slice registers against the top's, flat | within 10 ps at SS | | -2.8 to +0.9 ps at SS, +0.4 to +3.1 ps at FF | `make flat-timing` |
+| Slice port budgets in all four placements | no bit below its budget | | none | `make port-budgets` |
+| Static IR drop | slice 1.0%, top 1.5%, both levels together 2.5% | 0.56% VDD, 0.48% VSS | sign-off 2.16% VDD (open, point load), 1.50% VSS; at most 0.95% with the load spread | whole sign-off; `make top-ir-spread` (see below) |
+| DRC | clean | pass (52 of 256 windows) | pass (311 of 1,554 windows) | whole sign-off |
+| Interconnect rules of the flow's deck over every shape | no M4.S.2 marker | none in M2 to M9 and V2 to V9 on the release 1.0 layout | the same | `make slice-drc-full`, `make top-drc-full`, not rerun since release 1.0 |
 | LVS | clean | pass | pass | whole sign-off |
 | Router violations | 0 | 0 | 0 | flow reports |
-| Equivalence of the routed netlist with the RTL | proved | see below | see below | whole sign-off; `make slice-equiv`, `make top-equiv` |
-| Clock-domain crossings | every crossing listed and structured | pass | pass (447 crossings listed) | whole sign-off |
-| Slice utilization, routed | 63% | 63.1% | | floorplan check on the routed DEF |
+| Equivalence of the routed netlist with the RTL | proved | see below | see below | whole sign-off; `make slice-equiv`, `make top-equiv` in CI |
+| Clock-domain crossings | every crossing listed and structured | pass | pass | whole sign-off |
+| Slice utilization, routed | 63% | 63.2% | | flow report of the routed slice |
 | Channel between slices | at most 12 um | | 10.03 um | `make top-check` |
-| SLVT share | at most 32% | 10.3% | 5.5% | `scripts/slvt_share.py` on the final DEF, in CI |
-| Spare cells in the spine | about 1% of its cells | | 270 cells in 18 groups (234 spares and 36 tie cells) | `make top-check` (`runs/top_spares.rst`) |
+| SLVT share | at most 32% | 10.1% | 11.4% | `scripts/slvt_share.py` on the final DEF, in CI |
+| Spare cells in the spine | about 1% of its cells | | 285 cells in 19 groups (247 spares and 38 tie cells) | `make top-check` |
 | Velocity latency | at most 15 cycles | | 15 cycles | `make latency` |
 | Cycles per region block and slice | at most 27,033 | | 24,616 | testbench run `workload` |
 | Frame bus | exactly 3 cycles, exit below entry | | 3 cycles; pins aligned | every testbench run; `make top-check` |
-| Scan chains shifted through | every chain | 4 of 4 | 8 of 8 (the 36 spare flops stay off the chains) | `make scan-shift` |
+| Scan chains shifted through | every chain | 4 of 4 | 8 of 8 (the 38 spare flops stay off the chains) | `make scan-shift` |
 | Control outputs known after reset, four states | all | 4 of 4 | 5 of 5 | `make reset-xcheck` |
-| Mutants caught | 85% of 30 and 70% of 20 | 28 of 30, 20 of 20 | 27 of 30, 17 of 20 | whole sign-off (`runs/top_bench_low_amplitude.rst`) |
+| Mutants caught | 85% of 30 and 70% of 20 | 29 of 30, 20 of 20 (26 of 30 by the top testbench alone) | 26 of 30, 17 of 20 | whole sign-off |
 | Coverage, lines and branches | 90% | 100%, 100% | 99.5%, 99.4% | whole sign-off, and in CI |
-| Power at TT, sustained workload | | 219.9 mW | 914.2 mW for the block with its four slices | whole sign-off (estimate) |
 
-The top's static drop is the one item where the sign-off command cannot serve
-this design, and its rows in `signoff/pending` start with `tool:`. Sign-off
-sinks each slice's whole load (218.7 mW) at the middles of the slice's 29 M6
-pin straps, which cross the slice, so the top's grid delivers 312 mA per slice
-on one line and the slice pins read 4.46% on VDD and 3.07% on VSS. The slice's
-cells draw along the whole length of those straps. Sign-off 1.6d, tried again
-on the release 1.0 layout, gave the same figures. `make top-ir-spread` stands
-in: OpenROAD's drop analysis of the routed top with the straps of the slice
-abstract cut into 29 pieces, every instance at the power of the top's sign-off
-run and the supply at the same bump points (`runs/top_ir_spread.rst`). On
-release 1.1 it reads at most 1.02% (VSS, north strip) and 0.30% / 0.33% at
-the slice pins. The bumps are 16 um pads at a pitch of 27.0 um both ways, in
-columns that alternate VDD and VSS, 104 on VDD and 91 on VSS.
+The top's static drop of VDD is the one item where the sign-off command
+cannot serve this design, and its row in `signoff/pending` starts with
+`tool:`. Sign-off sinks each slice's whole load (106.1 mW, its own run's) at
+the middles of the slice's 29 M6 pin straps, which cross the slice, so the
+top's grid delivers 152 mA per slice on one line and the slice pins read
+2.16% on VDD (4.46% at release 1.2, with each slice at 218.7 mW). VSS now
+passes at 1.50%. The slice's cells draw along the whole length of those
+straps. `make top-ir-spread` stands in: OpenROAD's drop analysis of the
+routed top with the straps of the slice abstract cut into 29 pieces, every
+instance at the power of the top's sign-off run, each slice at its own run's
+figure and the supply at the same bump points. On release 1.3 it reads at
+most 0.95% (VSS, north strip) and 0.15% / 0.16% at the slice pins. The bumps
+are 16 um pads at a pitch of 27.0 um both ways, in columns that alternate
+VDD and VSS, 104 on VDD and 91 on VSS.
 
 The slice's own drop and the top's add up within 2.5% on each rail: at a
-slice's cells 0.30% + 0.73% = 1.03% on VDD and 0.33% + 0.55% = 0.88% on VSS,
-and the top's worst area added to the slice's worst gives 1.56% on VDD and
-1.57% on VSS (whole slice run and `make top-ir-spread` of release 1.1).
+slice's cells 0.15% + 0.56% = 0.70% on VDD and 0.16% + 0.48% = 0.64% on VSS,
+and the top's worst area added to the slice's worst gives 1.28% on VDD and
+1.43% on VSS (whole slice run and `make top-ir-spread` of release 1.3).
+
+## Power
+
+The banks' clock pins were 55% of the slice's power at release 1.2: the
+Liberty view of each bank charges 1.345 pJ at every clock edge whatever its
+chip enable does, and every bank is read or written in only 6.19% of the
+workload's cycles. Each bank now takes its clock from a gate of its own,
+enabled by the register that drives its chip enable, and its clock pin runs
+in 6.20% of the cycles. The table gives the slice by class; the top spends
+424.3 mW (91.6%) in its four slices and 39.1 mW in its own cells.
+
+| Class | Release 1.2 | Release 1.3 |
+|---|---|---|
+| Macro clock pins | 134.4 mW | 21.3 mW |
+| Macro accesses | 0.1 mW | 0.1 mW |
+| Fixed per-macro figure of the specification | 34.4 mW | 34.4 mW |
+| Registers | 23.9 mW | 24.0 mW |
+| Clock tree and gates | 7.0 mW | 6.3 mW |
+| Other cells | 15.7 mW | 15.6 mW |
+| Leakage | 4.5 mW | 4.5 mW |
+| Slice | 219.9 mW | 106.1 mW |
+| Block | 914.2 mW | 463.3 mW |
+
+`make power-table` splits each level's sign-off run by class, unit and bank
+activity. The bank gates cost the slice 143 hold cells and 31 ps of the bank
+read's setup slack, which keeps +58 ps. `runs/power_recovery.rst` gives every
+class above 5% after the gates with its measure or the reason for none.
 
 Equivalence has two parts. Sign-off's rtl check proves every output, clock,
 reset and memory pin of the routed netlist equal to the RTL, and the next
