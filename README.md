@@ -197,22 +197,19 @@ stage.
 
 | Item | Figure | Cause | Stand-in or next step |
 |---|---|---|---|
-| Top static IR drop (`tool:`), release 1.1 and ECO 1 | 4.46% VDD, 3.07% VSS at the slice pins (limit 1.5%) in both whole runs | sign-off sinks each slice's load at the middles of its M6 pin straps | `make top-ir-spread`: at most 1.02%, 0.30% / 0.33% at the slice pins, on release 1.1's grid and cells, which the ECO keeps |
-| Slice mutants at a release | the top testbench alone catches 25 of 30 (83.3%, release bar 85%) in the release 1.1 run (`runs/release_1_1.rst`) | the slice's clock gating and accumulator writes are checked only by the slice testbench, an extra bench, and sign-off refuses a main bench that reaches inside the design (`runs/slice_mutants_gating.rst`); 17 and 31 change reset values that no output shows | the whole run counts both benches: 28 of 30 |
-| Whole-layout DRC | device layers, V0 and M1 not run over every shape, V1 unfinished | the deck's device-layer and V1 rules run for an hour or more on a whole layout | sign-off's sampled windows (52 for the slice, 311 for the top) |
+| Top static IR drop of VDD (`tool:`) | 2.16% at the slice pins (limit 1.5%) in release 1.3's whole run; VSS passes at 1.50% | sign-off sinks each slice's load at the middles of its M6 pin straps | `make top-ir-spread`: at most 0.95%, 0.15% / 0.16% at the slice pins, on release 1.3's layout |
+| Register files' clocks | 13.8 mW of the slice's 106.1 mW | their clock pins follow the pipe clock (91.7% of the cycles) while their enables are high in 68.6% | gating each with its registered enable would save at most 3.4 mW; not needed for the goal, and a second change to the clock structure (`runs/power_recovery.rst`) |
+| Whole-layout DRC | device layers, V0 and M1 not run over every shape, V1 unfinished; the interconnect sections not rerun since release 1.0 | the deck's device-layer and V1 rules run for an hour or more on a whole layout | sign-off's sampled windows (52 for the slice, 311 for the top) |
+| Fault coverage of the bank clock gates | not measured | the project runs no test pattern generator; a bank gate's output is seen only through its macro | the slice testbench's `scan` run checks that every bank edge passes with `scan_en` high |
 
-Release 1.1 is commit 5c135e8. Against release 1.0 (commit b5cde99,
-`runs/release_1_0.rst`) it changes layout, constraints, budgets, tests and
-scripts only: flat timing judges every end from the top's own port reference,
-each slice's clock is balanced against the top's registers, the slice's port
-budgets are set per interface, both levels keep at least 5 ps of hold, the
-spine holds 270 spare cells, and the top testbench catches mutant 0. Sign-off's
-release bars still refuse both levels (`runs/release_1_1.rst`): the slice on
-its mutant score by the top testbench alone, and the top on the `tool:` IR
-item, which a release cannot leave open, and on the slice's release verdict.
-The hand-off views are built by `make handoff` from the same build, and the
-integration notes (`doc/integration.rst`) give the pin map, clock latency,
-port budgets, supply and what is an estimate.
+Release 1.3 is commit 0e74e40 (`runs/release_1_3.rst`). Against release 1.2
+(commit 0a4c30e) it changes the RTL in two places (`runs/rtl_freeze.rst`):
+the bank clock gates and ECO 1's SHIFT clamp and ID, which release 1.2 had
+in metal. Both levels were laid out again, and the top's clock stage now
+moves late leaves of its tree (`runs/top_cts_late_leaves.rst`). The hand-off
+views are built by `make handoff` from the same build, and the integration
+notes (`doc/integration.rst`) give the pin map, clock latency, port budgets,
+supply, power and what is an estimate.
 
 ## Sizing
 
@@ -234,7 +231,7 @@ from outside the repository but the ASAP7 kit in `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model checks, source, testbench, coverage and mutant checks of both levels, the flow of both levels through detailed routing with its gate on slack and router violations, floorplan, SLVT, equivalence and early sign-off checks, the scan shift and reset simulations of both netlists, the velocity-latency test, and the ECO stage through routing with a test edit file, its layout comparison and its refusals on bad inputs |
+| `make ci` | the test command: model checks, the spine control unit test, the bank clock checks on bad wrappers, source, testbench, coverage and mutant checks of both levels, the flow of both levels through detailed routing with its gate on slack and router violations, floorplan, SLVT, equivalence and early sign-off checks, the scan shift and reset simulations of both netlists, the velocity-latency test, and the ECO stage through routing with a test edit file, its layout comparison and its refusals on bad inputs |
 | `make signoff` | both levels from a clean build to GDS, the whole sign-off runs of the slice and the top, flat timing, port budgets, the own checks, the spread drop check and the hand-off views; its last lines give each run's verdict and each script's result, and say signed off only where every run says SIGNOFF PASS; it runs outside CI, and `SIGNOFF_FLAGS=--record` records every run |
 | `make bench` | the twelve top testbench runs |
 | `make slice-final`, `make top-final` | each level's flow through detailed routing |
@@ -245,7 +242,9 @@ from outside the repository but the ASAP7 kit in `$FLOW_HOME/platforms/asap7`.
 | `make port-budgets` | every slice port bit in all four placements against the slice's own slack under its budget |
 | `make hold-gap HOLD_GAP_RUN=DIR` | the worst 100 hold ends of whole sign-off runs in DIR, timed by the layout's own timer |
 | `make scan-shift`, `make reset-xcheck` | the netlist simulations, with `-selftest` targets on bad inputs |
-| `make top-ir-spread` | the top's static drop with each slice's load spread over its pins |
+| `make top-ir-spread` | the top's static drop with each slice's load spread over its pins, each slice at its own sign-off run's power |
+| `make power-table`, `make power-table-check` | each level's power by class, unit and bank activity from its sign-off run, and the same on a table with its largest instance left out, which must fail |
+| `make slice-bench`, `make slice-bench-gate-check` | the slice testbench's seven runs, with the clock checks of every bank and clock gate, and the same checks on bad copies of the bank and gate wrappers, which must fail |
 | `make top-equiv`, `make top-equiv-check` | the equivalence proof of the routed top, and the same proof of a netlist with one gate changed, which must be refuted |
 | `make slice-drc-full`, `make top-drc-full` | the flow's KLayout deck, section by section from M2 to V9, over every shape of a level's GDS (a diagnostic; most sections take minutes, V1 over two hours) |
 | `make slice-check`, `make top-check` | floorplan and scan checks of a placed level |
