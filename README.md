@@ -129,17 +129,21 @@ class above 5% after the gates with its measure or the reason for none.
 
 Equivalence has two parts. Sign-off's rtl check proves every output, clock,
 reset and memory pin of the routed netlist equal to the RTL, and the next
-state of 8,076 of the slice's 9,725 registers and 8,703 of the top's 8,762
-one by one. The rest (1,649 of 30,991 compare points of the slice and 59 of
-27,682 of the top) it does not prove, and they rest on 64 random runs of
-20,000 cycles without a difference. The project's own proof
-(`make slice-equiv`, `make top-equiv`, in CI) shows the routed netlist of each
-level equivalent to the RTL at every output and memory pin from reset, with
-the registers not paired one to one and with `scan_en` and `test_mode` at 0,
-which covers those registers through what they drive. Both proofs ended
-EQUIVALENT on the release 1.1 layouts, the top's with an unknown read in the
-RTL (past the end of the trackers' busy flags, which APB cannot reach) taken
-as any value (`runs/top_equiv.rst`).
+state of most registers one by one. The rest (1,655 of 31,023 compare points
+of the slice and 58 of 27,681 of the top in release 1.3's whole runs) it does
+not prove, and they rest on random runs of 20,000 cycles without a
+difference. The project's own proof (`make slice-equiv`, `make top-equiv`, in
+CI) shows the routed netlist of each level equivalent to the RTL at every
+output and memory pin from reset, with the registers not paired one to one
+and with `scan_en` and `test_mode` at 0, which covers those registers through
+what they drive. Both proofs ended EQUIVALENT on release 1.3's layouts in the
+CI run of commit 7896ca4, the top's with an unknown read in the RTL (past the
+end of the trackers' busy flags, which APB cannot reach) taken as any value
+(`runs/top_equiv.rst`).
+
+CI (`.ci/run`, `make -j 4 ci`) passed in 700 s on a clean checkout of
+commit 7896ca4 with an empty HOME, beside the top's release run. It built
+both levels' final DEF files byte for byte as release 1.3's make signoff did.
 
 ## ECO 1 and release 1.2
 
