@@ -58,6 +58,49 @@ script now takes a hardened block's figure from its own sign-off report
 tables of ``doc/integration.rst`` (port budgets, clock figures) and
 ``runs/signoff.csv``, which were committed from it.
 
+Release runs
+------------
+
+On the same build, each level's ``signoff run --release -j 8`` ran with its
+own output folder (``build/signoff_release/LEVEL``), the slice's first.
+
+The slice passes every release bar in 16 minutes. Its mutant score by the
+main testbench alone, which binds at a release, is 26 of 30 (86.7%, at least
+85%), so the row ``sde_slice_release_mutants`` that releases 1.0 to 1.2 kept
+is removed from ``signoff/pending``:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 964 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS sde_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's release run took 32 minutes and fails on the ``tool:`` item of
+VDD drop alone, which a release cannot leave open. Every other check passes,
+levels included, since the slice's release run passes now:
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed, 779 s
+           fail drop/VDD: 2.1614 % (at most 1.5), 15.1 mV at u_slice_ne (246.708, 239.279) [open: tool: ...]
+   PASS  mutants      2 of 2 items passed, 1664 s
+   PASS  drc          3 of 3 items passed, 1893 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL sde_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+
+The worst point is the middle of the north-east slice's M6 pin straps, as in
+every release, so the row stays with release 1.3's figures. With the load
+spread along the straps, ``make top-ir-spread`` reads at most 0.95% on the
+same layout.
+
+CI (``.ci/run``, ``make -j 4 ci``) passed in 700 s on a clean checkout of
+commit 7896ca4 with an empty HOME, beside the top's release run, and built
+final DEF files equal to these. The commits after 0e74e40 change records,
+documents, the pending list and the power table script only.
+
 Before and after
 ----------------
 

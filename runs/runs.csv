@@ -53,3 +53,7 @@ eco_1,sde_top,ECO routed (flow timing),8.1,0.0,11.0,0,0,6094,37325
 release_1_2,sde_top_eco,sign-off (whole),18.9,0.0,10.8,0,0,6094,37325
 release_1_2,sde_top_eco,sign-off (release),18.9,0.0,10.8,0,0,6094,37325
 top_cts_late_leaves,sde_top,routed (flow timing),6.2,0.0,8.4,0,0,,
+release_1_3,sde_slice,sign-off (whole),23.5,0.0,8.5,0,0,7719,43255
+release_1_3,sde_top,sign-off (whole),7.6,0.0,10.9,0,0,6163,27957
+release_1_3,sde_slice,sign-off (release),23.5,0.0,8.5,0,0,7719,43255
+release_1_3,sde_top,sign-off (release),7.6,0.0,10.9,0,0,6163,27957
