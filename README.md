@@ -20,10 +20,13 @@ nor written, and carries ECO 1 of release 1.2 (SHIFT writes above 8 clamp to
 8, ID 0x53444502) in the RTL. Its function at the ports is release 1.2's. One
 `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of that commit
 rebuilt both levels and ran every whole sign-off and own script
-(`runs/release_1_3.rst`). The slice is signed off: its whole run says
+(`runs/release_1_3.rst`); of the scripts only the power table failed, on the
+top, and it passed on the same build once the script read the slices' power
+from their own run. The slice is signed off: its whole run says
 SIGNOFF PASS. The top's whole run is OPEN on the static drop of VDD alone,
 an item where the sign-off command cannot serve this design (see below);
-every other check passes, levels included. Flat timing of both levels has no
+every other check passes, levels included. At the release bars the slice
+passes and the top fails on that item alone. Flat timing of both levels has no
 failing end, and every slice port keeps its budget in all four placements.
 The slice draws 106.1 mW and the block 463.3 mW at TT on the sustained
 workload, against 219.9 mW and 914.2 mW at release 1.2 (`runs/power_recovery.rst`).
