@@ -14,7 +14,7 @@ if {[info exists ::SIGNOFF_MODE]} {
 if {$mode eq "shift"} {
   set period 5000
 } else {
-  set period 714
+  set period 666
 }
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 21 [get_clocks clk]

@@ -9,7 +9,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # core clock
-set core_period 714
+set core_period 666
 if {$sde_mode eq "shift"} {
   set core_period 5000
 }

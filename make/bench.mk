@@ -7,7 +7,7 @@ BENCH_SOURCES := $(shell python3 flow/common/rtl_files.py sde_top) $(sort $(wild
 BENCH_BIN := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 BENCH_RUNS := workload core_reset apb_reset backpressure settings tracker saturation malformed same_region flags weak_flow shift_clamp
 BENCH_SEED ?= 1
-BENCH_PERIOD_NS := 0.714
+BENCH_PERIOD_NS := 0.666
 BENCH_THREADS ?= 2
 BENCH_OPTIONS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_THREADS)
 

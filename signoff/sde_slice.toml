@@ -7,6 +7,11 @@ synth = "build/sde_slice/synth/sde_slice.v"
 def = "build/sde_slice/6_final.def"
 gds = "build/sde_slice/6_final.gds"
 
+# Speed grade of release 1.4: clk at 1.5 GHz in func
+[[goal]]
+figure = "period_ns"
+max = 0.6667
+
 # Power on the sustained workload at TT, release 1.3 (219.9 mW at release 1.2)
 [[goal]]
 figure = "power_mw"
@@ -27,7 +32,7 @@ sdc = ["constraints/sde_slice.sdc"]
 [[timing.port]]
 name = "sp*"
 modes = ["func"]
-output_ns = [-0.022, 0.4284]
+output_ns = [-0.022, 0.3996]
 
 [[timing.port]]
 name = "sp*"
@@ -37,7 +42,7 @@ output_ns = [-0.022, 3.0]
 [[timing.port]]
 name = "ld_free"
 modes = ["func"]
-output_ns = [-0.022, 0.4284]
+output_ns = [-0.022, 0.3996]
 
 [[timing.port]]
 name = "ld_free"
@@ -49,7 +54,7 @@ output_ns = [-0.022, 3.0]
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [-0.022, 0.475]
+output_ns = [-0.022, 0.451]
 
 [[timing.port]]
 name = "scan_out*"

@@ -106,7 +106,7 @@ module sde_latency_tb;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
-      period_ns = 0.714;
+      period_ns = 0.666;
     clk = 1'b0;
     forever #(period_ns / 2.0) clk = ~clk;
   end
