@@ -130,10 +130,81 @@ puts [format "tree: core registers' mean arrival %.1f ps at the slow corner" $::
 # pays three times over against its setup budget. The last station's branch
 # crosses the south slice on one 155 um M7 wire that no repeater can break, and
 # its flops, which drive the frame-bus outputs, came 38 ps after the port
-# registers' mean at SS, over the 35.7 ps that sign-off allows.
+# registers' mean at SS, over what sign-off allows.
+#
+# A station's leaves move up by a copy of the buffer at the level they skip,
+# placed on that buffer and fed from its input net, so that the long wire to
+# the station hangs on a driver of its own. Hooking the leaves straight onto
+# the upper net loaded that net with the station's wire and pins, and on one
+# tree left a branch through the spine 90 to 108 ps late.
+proc clock_ancestors {net} {
+  set chain {}
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![bus_repeater $driver]} break
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $chain
+}
+
+proc clock_copy {tag buffer} {
+  set name "clkbuf_[string map {. _} $tag]_[$buffer getName]"
+  set block [ord::get_db_block]
+  set copy [$block findInst $name]
+  if {$copy ne "NULL"} {
+    return [[$copy findITerm Y] getNet]
+  }
+  set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+  lassign [$buffer getLocation] x y
+  $copy setLocation $x $y
+  $copy setOrient [$buffer getOrient]
+  $copy setPlacementStatus PLACED
+  $copy setSourceType TIMING
+  [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+  set net [odb::dbNet_create $block "clknet_[string map {. _} $tag]_[$buffer getName]"]
+  $net setSigType CLOCK
+  [$copy findITerm Y] connect $net
+  return $net
+}
+
+proc clock_copies_prune {pattern} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {[llength [$net getITerms]] > 1} continue
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+
 foreach station {u_fbus_st1 u_fbus_st3} {
-  set moved {}
+  set station_leaves {}
+  foreach inst [$block getInsts] {
+    if {[string match $station.* [$inst getName]] && [[$inst getMaster] isSequential]} {
+      set leaf_net [[$inst findITerm CLK] getNet]
+      foreach iterm [$leaf_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          dict set station_leaves [[$iterm getInst] getName] [$iterm getInst]
+        }
+      }
+    }
+  }
+  set ancestors {}
+  set home {}
+  dict for {name leaf} $station_leaves {
+    dict set ancestors $name [clock_ancestors [[$leaf findITerm A] getNet]]
+    dict set home $name [[$leaf findITerm A] getNet]
+  }
+
   set last_offset ""
+  set last_level 0
   for {set level 0} {$level <= 3} {incr level} {
     set offset [expr {[register_mean $station.*] - $::register_mean}]
     puts [format "tree: %s flops at %+.1f ps from the mean, %d levels up" $station $offset $level]
@@ -141,39 +212,33 @@ foreach station {u_fbus_st1 u_fbus_st3} {
     # Take a level back where it brought the flops no earlier. On one tree
     # three levels up left station 3 later and spread its flops over 110 ps.
     if {$last_offset ne "" && $offset >= $last_offset} {
-      foreach move $moved {
-        lassign $move input net
-        $input connect $net
+      dict for {name leaf} $station_leaves {
+        set chain [dict get $ancestors $name]
+        if {$last_level == 0} {
+          [$leaf findITerm A] connect [dict get $home $name]
+        } else {
+          [$leaf findITerm A] connect [clock_copy $station [lindex $chain $last_level]]
+        }
       }
+      clock_copies_prune clkbuf_u_fbus_st*
       estimate_parasitics -placement
       puts [format "tree: %s back to %+.1f ps, %d levels up" $station \
-        [expr {[register_mean $station.*] - $::register_mean}] [expr {$level - 1}]]
+        [expr {[register_mean $station.*] - $::register_mean}] $last_level]
       break
     }
     if {($level > 0 && $offset <= -$station_clock_lead) || $level == 3} break
     set last_offset $offset
-    set moved {}
-    set station_leaves {}
-    foreach inst [$block getInsts] {
-      if {[string match $station.* [$inst getName]] && [[$inst getMaster] isSequential]} {
-        set leaf_net [[$inst findITerm CLK] getNet]
-        foreach iterm [$leaf_net getITerms] {
-          if {[$iterm isOutputSignal]} {
-            dict set station_leaves [[$iterm getInst] getName] [$iterm getInst]
-          }
-        }
-      }
-    }
+    set last_level $level
+
+    # Hang each leaf on a copy of the buffer one level further up.
+    set next [expr {$level + 1}]
     dict for {name leaf} $station_leaves {
-      set input [$leaf findITerm A]
-      set net [$input getNet]
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [bus_repeater [$iterm getInst]]} {
-          lappend moved [list $input $net]
-          $input connect [[[$iterm getInst] findITerm A] getNet]
-        }
+      set chain [dict get $ancestors $name]
+      if {$next < [llength $chain]} {
+        [$leaf findITerm A] connect [clock_copy $station [lindex $chain $next]]
       }
     }
+    clock_copies_prune clkbuf_u_fbus_st*
     estimate_parasitics -placement
   }
 }
@@ -183,10 +248,11 @@ puts [format "tree: core registers' mean arrival %.1f ps with the stations moved
 # Move the latest leaf whose registers come more than late_leaf_limit after
 # the mean onto an earlier net of its clock, one leaf at a time, where that
 # brings its registers nearer the mean and its input slew stays within
-# late_leaf_slew. One tree of this top put a
-# branch through the spine that clocked station 2 and part of the ingest
-# registers 90 ps after the mean, and the ingest's port registers then needed
-# more hold delay at FF than their setup budget leaves.
+# late_leaf_slew. The tree of the 666 ps netlist leaves the velocity path's
+# east branch, nine buffers deep, 21 ps late at its latest leaf, and each move
+# loads the net above the others, so that some twenty leaves follow. Without
+# the moves the stream inputs kept 1.0 ps of setup at sign-off, and 9.6 ps
+# with them.
 proc leaf_mean {leaf} {
   set arrivals {}
   foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
@@ -331,6 +397,26 @@ set block [ord::get_db_block]
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $slice_master" *] -filter "name == clk"] {
   set slice [get_full_name [get_cells -of_objects $pin]]
   set offset [slice_offset $pin]
+
+  # Lift a late slice a level at a time by a copy of the buffer above its
+  # leaf, as the stations are lifted, because a buffer can only delay it.
+  set iterm [$block findITerm [get_full_name $pin]]
+  set chain [clock_ancestors [$iterm getNet]]
+  for {set level 1} {$offset > $slice_clock_target + $slice_lift_margin && $level < [llength $chain]} {incr level} {
+    set old_net [$iterm getNet]
+    $iterm connect [clock_copy $slice [lindex $chain $level]]
+    estimate_parasitics -placement
+    set lifted [slice_offset $pin]
+    puts [format "tree: %s registers from %+.1f to %+.1f ps, %d levels up" $slice $offset $lifted $level]
+    if {$lifted >= $offset} {
+      $iterm connect $old_net
+      clock_copies_prune clkbuf_${slice}_*
+      estimate_parasitics -placement
+      break
+    }
+    clock_copies_prune clkbuf_${slice}_*
+    set offset $lifted
+  }
   set best [list [expr {abs($offset - $slice_clock_target)}] none $offset]
   set name clkdelay_$slice
   set leaf [[[$block findITerm [get_full_name $pin]] getNet] getName]

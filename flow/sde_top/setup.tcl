@@ -88,6 +88,7 @@ set late_leaf_reach 40.0
 # placement estimate, because routing and extraction put the delayed slice pins
 # 8 to 13 ps later against the top's registers than the estimate does.
 set slice_clock_target -10.0
+set slice_lift_margin 20.0
 set slice_delay_cells [concat {*}[lmap size {2 3 4 6f 8 12} { list BUFx${size}_ASAP7_75t_L BUFx${size}_ASAP7_75t_R }]]
 set global_route_hold_margin 0
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
