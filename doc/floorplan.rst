@@ -206,6 +206,18 @@ chains of ``sde_pkg::SLICE_SCAN_CHAINS``, from ``scan_in[i]`` to
 each chain climbs the west half of its slab and comes down the east half in
 stripes of 5 um, so both of its ends lie near the south edge.
 
+These chains serve placement and its checks only. Once the clock tree is
+built, the clock stage takes them apart and stitches them again by clock leaf
+(``flow/common/scan_leaf_stitch.tcl``), before timing repair. The leaves are
+cut by the x of their centres into four slabs of equal flop count. Each chain
+climbs through the leaves of the west half of its slab and comes down through
+the east half, in stripes of 5 um by leaf centre and of 1 um by flop, so both
+of its ends still lie near the south edge. About 9,500 of the 9,717 hops then
+join two flops of one leaf, whose clock paths are shared but for the last wire.
+A hop between leaves loses the skew of the two branches and the 5% derate on
+the clock path that they do not share, up to about 10 ps at FF behind
+different clock gates, and hold repair pads it with delay cells.
+
 Clock tree
 ----------
 
@@ -298,9 +310,11 @@ After the tree the constraints are read again with ``clock_tree_built`` set,
 so that the port budgets count from the registers' mean arrival. Setup is
 then repaired at SS with 10 ps in hand, and hold at FF with 20 ps in hand.
 Hold repair covers the memory inputs, whose 50 ps of hold is in the memories'
-Liberty. It adds about 5,200 hold buffers, most of them on scan hops, where a
-flop's output drives the next flop's scan input directly, and on memory
-inputs. With 15 ps in hand it added 2,600 and the router's extraction read
+Liberty. It adds about 3,600 hold buffers, half of them on memory inputs and
+1,350 on scan hops, where a flop's output drives the next flop's scan input
+directly. With the chains stitched by location alone it added 6,000, 4,150 of
+them on scan hops (run record ``slice_scan_hold``). With 15 ps in hand and
+those chains it added 2,600 and the router's extraction read
 7.7 ps of hold at FF after routing, against 10.1 ps now. Sign-off read
 8.3 ps then and 7.8 ps now, on a bank's ``ce_in``, so the larger margin
 pads the paths near the limit and leaves room for flat timing at the top,

@@ -21,6 +21,9 @@ estimate_parasitics -placement
 report_clock_arrivals 4_1_tree
 report_clock_skew
 
+# scan chains by clock leaf
+source [file join [file dirname [info script]] .. common scan_leaf_stitch.tcl]
+
 # Port budgets count from the registers' mean clock arrival, so the constraints are read
 # again once the tree exists.
 set clock_tree_built 1
