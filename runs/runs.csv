@@ -57,3 +57,4 @@ release_1_3,sde_slice,sign-off (whole),23.5,0.0,8.5,0,0,7719,43255
 release_1_3,sde_top,sign-off (whole),7.6,0.0,10.9,0,0,6163,27957
 release_1_3,sde_slice,sign-off (release),23.5,0.0,8.5,0,0,7719,43255
 release_1_3,sde_top,sign-off (release),7.6,0.0,10.9,0,0,6163,27957
+slice_scan_hold,sde_slice,routed (flow timing),2.9,0.0,10.7,,0,7712,
