@@ -119,6 +119,9 @@ are counted on the routed netlist by ``scripts/scan_hold_census.py``.
 The routed ``6_final.def`` passes the floorplan script's scan checks too: every
 flop but the reset synchroniser's is on a chain, in chains of 2431, 2431, 2431
 and 2428 flops.
+On the new layout ``make scan-shift-selftest`` failed both bad copies, as it
+must, and ``make slice-equiv`` proved the routed netlist equal to the RTL
+(exit 0 after 14 s).
 
 Open points
 -----------
@@ -134,4 +137,6 @@ Open points
   sign-off reads ``scan_out`` at +39.4 ps.
 * The top rebuilt on the new slice ended its flow with -1.7 ps of hold at FF,
   on ``s_axis_tdata[44]`` into the ingest, against +8.5 ps on the old slice.
-  The path lies in the top alone. The top was not signed off in this run.
+  The path lies in the top alone, and the top's repair after global routing
+  ended near zero on both slices (+0.8 ps on the old, +0.3 ps on the new).
+  The top was not signed off in this run.
