@@ -14,7 +14,7 @@ set bank_channel 3.0
 set bank_row_gap 0.096
 set target_utilization 0.63
 set utilization_tolerance 0.005
-set layout_growth 1.10
+set layout_growth 1.084
 set macro_halo 2.0
 set accumulator_lift 10.8
 
