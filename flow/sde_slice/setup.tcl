@@ -59,6 +59,7 @@ set clock_buffers BUFx12_ASAP7_75t_L
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set cts_setup_margin 10
 set cts_hold_margin 20
+set grt_setup_margin 10
 
 # finish
 set fill_cells [concat {*}[lmap flavour {R L SL} { list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }]]
