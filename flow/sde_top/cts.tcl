@@ -398,11 +398,13 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $slice_master"
   set slice [get_full_name [get_cells -of_objects $pin]]
   set offset [slice_offset $pin]
 
-  # Lift a late slice a level at a time by a copy of the buffer above its
-  # leaf, as the stations are lifted, because a buffer can only delay it.
+  # Lift a slice that comes after its target by a copy of the buffer above its
+  # leaf, as the stations are lifted, because a delay buffer can only delay
+  # it. Two levels up put the slices 30 to 45 ps earlier after routing than
+  # the estimate, so one is the most.
   set iterm [$block findITerm [get_full_name $pin]]
   set chain [clock_ancestors [$iterm getNet]]
-  for {set level 1} {$offset > $slice_clock_target + $slice_lift_margin && $level < [llength $chain]} {incr level} {
+  for {set level 1} {$offset > $slice_clock_target && $level <= $slice_lift_levels && $level < [llength $chain]} {incr level} {
     set old_net [$iterm getNet]
     $iterm connect [clock_copy $slice [lindex $chain $level]]
     estimate_parasitics -placement

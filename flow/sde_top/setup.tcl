@@ -84,11 +84,12 @@ set late_leaf_slew 150.0
 set late_leaf_moves 200
 set late_leaf_reach 40.0
 
-# Aim each slice's registers 10 ps before the top's register mean in the tree's
-# placement estimate, because routing and extraction put the delayed slice pins
-# 8 to 13 ps later against the top's registers than the estimate does.
-set slice_clock_target -10.0
-set slice_lift_margin 20.0
+# Aim each slice's registers 5 ps before the top's register mean in the tree's
+# placement estimate, because routing and extraction put them 1 to 10 ps later
+# against the top's registers than the estimate does, and flat timing allows
+# 10 ps either way.
+set slice_clock_target -5.0
+set slice_lift_levels 1
 set slice_delay_cells [concat {*}[lmap size {2 3 4 6f 8 12} { list BUFx${size}_ASAP7_75t_L BUFx${size}_ASAP7_75t_R }]]
 set global_route_hold_margin 0
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
