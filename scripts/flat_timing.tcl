@@ -69,6 +69,8 @@ proc level_of {pin} {
 
 # Sort the failing ends into paths inside one slice, paths across a slice
 # boundary and paths of the top alone. Every failing end fails this check.
+# The search takes slack 0 in, which a latch that borrows time reports, so
+# only ends below 0 count.
 set output [open $report w]
 set failures 0
 set summary {}
@@ -88,6 +90,7 @@ foreach {delay check} {max setup min hold} {
         set kind across
       }
       set slack [get_property $path slack]
+      if {$slack >= 0} continue
       dict incr counts $kind
       if {[dict get $worst $kind] eq "" || $slack < [dict get $worst $kind]} {
         dict set worst $kind $slack
