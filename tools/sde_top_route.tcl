@@ -5,8 +5,6 @@
 # loses is taken back. The hold margin of 8 ps is sign-off's 5 ps target and
 # the 3 ps by which sign-off read the closing layout's worst hold ends below
 # this repair's own extraction, once the port budgets were widened for the
-# reference register's derate (constraints/sde_top.sdc). Slew keeps a margin
-# of 5%, because sign-off read two test_mode pins of the slices 1% over their
-# limit where this repair's extraction read them under it.
+# reference register's derate (constraints/sde_top.sdc).
 set_extraction_rules_file $platform/rcx_patterns.rules
-repair_routed_timing -rounds 3 -hold_margin 8 -design_args [list -slew_margin 5] -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+repair_routed_timing -rounds 3 -hold_margin 8 -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
