@@ -6,6 +6,17 @@ load_corners 4_cts
 read_tree_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Drive the slices' test_mode pins from a strong buffer. The layout's runs hold
+# test_mode constant, so that no repair sees its slew, and each slice pin takes
+# 11 fF: one BUFx2 left two slice pins at 307 ps against their 304 ps limit.
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $slice_master" *] -filter "name == test_mode"] {
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  if {[string match BUFx* [get_property $driver ref_name]]} {
+    replace_cell $driver $test_mode_buffer
+  }
+}
+detailed_placement
+
 # global route
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_route -congestion_report_file $reports/5_1_congestion.rpt -congestion_iterations 100

@@ -92,6 +92,7 @@ set slice_clock_target -5.0
 set slice_lift_levels 1
 set slice_delay_cells [concat {*}[lmap size {2 3 4 6f 8 12} { list BUFx${size}_ASAP7_75t_L BUFx${size}_ASAP7_75t_R }]]
 set global_route_hold_margin 0
+set test_mode_buffer BUFx6f_ASAP7_75t_R
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Repair hold with the delay cells freed for this repair alone. The strips lie
