@@ -99,9 +99,12 @@ foreach grid {slices_under_bus slices} {
 }
 puts "grid: slices under the bus $under_bus, others $clear"
 
-# trackers: M5 straps land on their M4 pins
+# Trackers: M5 straps land on their M4 pins. The halo keeps the core's straps
+# off their sides only, because a halo above and below them cut the core's M5
+# straps short of the last row under each tracker, and a clock buffer there drew
+# its supply along 20 um of rail (3.1% of VDD at sign-off).
 define_pdn_grid -name trackers -macro -cells $tracker_master -voltage_domains CORE \
-  -halo [list $macro_halo $macro_halo_y $macro_halo $macro_halo_y]
+  -halo [list $macro_halo 0 $macro_halo 0]
 add_pdn_stripe -grid trackers -layer M5 -width $m5_width -spacing [expr {$lower_pitch / 2 - $m5_width}] -pitch $lower_pitch -offset [expr {$lower_pitch / 4}]
 add_pdn_connect -grid trackers -layers {M4 M5}
 add_pdn_connect -grid trackers -layers {M5 M6}
