@@ -246,3 +246,11 @@ column name the run that gave them (runs/power_recovery.rst).
      - Take every figure from sign-off's power runs, which count the gates.
      - runs/power_recovery.rst, from the slice's and the top's sign-off runs;
        the top now reads each slice's power from the slice's own run.
+
+Speed grade review
+------------------
+
+The 1.5 GHz grade of release 1.4 closes both levels at 666 ps without a
+change of pipeline, stage boundary or cycle count, so no plan of such a
+change was put to review and there are no findings. The fixes are in the
+layout flow and are recorded with their runs in runs/speed_grade.rst.

@@ -299,7 +299,7 @@ slice:
      - 139
 
 The skew at the registers is 18 ps, the port registers lie within 9 ps of the
-mean (the limit is 5% of the period, 35.7 ps) and the largest clock slew at a
+mean (the limit is 5% of the period, 33.3 ps at 666 ps) and the largest clock slew at a
 register is 28 ps at TT (limit 60 ps). The timing views carry the insertion
 delay as the clock tree path of the ``clk`` pin.
 
@@ -308,7 +308,9 @@ placement's electrical repair builds, with at most 64 pins on a net.
 
 After the tree the constraints are read again with ``clock_tree_built`` set,
 so that the port budgets count from the registers' mean arrival. Setup is
-then repaired at SS with 10 ps in hand, and hold at FF with 20 ps in hand.
+then repaired at SS with 10 ps in hand, and hold at FF with 20 ps in hand,
+while hold repair keeps the 10 ps of setup (without that it took the worst
+setup from +15.8 to +4.0 ps at 666 ps).
 Hold repair covers the memory inputs, whose 50 ps of hold is in the memories'
 Liberty. It adds about 3,600 hold buffers, half of them on memory inputs and
 1,350 on scan hops, where a flop's output drives the next flop's scan input
@@ -325,31 +327,34 @@ Routing
 
 Signals route on M2 to M6 and clock trunks on M4 to M6. M1 holds the cell
 pins and rails only, and nothing uses a layer above M6. Global routing
-(``make slice-grt``) cuts the capacity of every layer by 25%. It ends with no
-overflow, and 19 gcell edges over the reduced capacity, all with real tracks
-free. Detailed routing (``make slice-route``) ends with no violation.
+(``make slice-grt``) cuts the capacity of every layer by 25%, then repairs
+setup on the global routes with 10 ps in hand and routes again what
+legalizing moved. That repair is there because flat timing of the top reads
+some of the slice's multiplier paths 18 to 33 ps slower than the slice's own
+timing does (``runs/speed_grade.rst``). Detailed routing
+(``make slice-route``) ends with no violation.
 
-.. list-table:: Timing of the current layout (ps)
+.. list-table:: Timing of the release 1.4 layout (ps)
    :header-rows: 1
 
    * - Stage
      - Setup WNS at SS
      - Hold WNS at FF
    * - Clock tree, estimated wires
-     - 18.8
-     - 19.8
+     - 11.3
+     - 20.0
    * - Global route, estimated from the routes
-     - 3.8
-     - 7.3
-   * - Detailed route, extracted
-     - 18.5
-     - 10.1
-   * - Sign-off, extracted
-     - 23.9
+     - -7.5
      - 7.8
+   * - Global route after its repair
+     - 10.1
+     - 7.8
+   * - Detailed route, extracted
+     - 13.8
+     - 12.7
 
-The estimate from the global routes is the most pessimistic of the four on
-setup, so a small setup margin there is no cause for repair.
+The estimate from the global routes is the most pessimistic of the three on
+setup.
 
 Finishing
 ---------
@@ -588,7 +593,10 @@ Keep-outs
 
 Every macro has a halo of 2.0 um in x and 0.54 um (two rows) in y, in which no
 row is made. The slices have no pins on their strip edges, so two rows are
-enough there. The channels between the slices and the gap between the east
+enough there. The trackers' grid keeps the core's straps out of the halo on
+the trackers' sides only, so that the core's M5 straps reach the last row
+below and above the tracker column. With a halo there too, that row's rail
+fed a clock buffer along 20 um (3.1% of VDD at sign-off). The channels between the slices and the gap between the east
 slices and the column have no rows at all and carry a placement blockage.
 
 Top pins
@@ -930,25 +938,35 @@ buffer levels come to the view's insertion delay, so a slice can come some
 25 ps before the registers' mean or a few ps after it, depending on the tree
 and its leaf wires. After the tree, the clock stage therefore measures each
 slice's offset, by the pin's arrival and the view's insertion delay at the
-pin's slew, puts a buffer before the slice's ``clk`` pin, tries twelve cells
-(``BUFx2`` to ``BUFx12``, L and R) and keeps the one that brings the slice's
-registers nearest 10 ps before the mean, or none where no buffer comes nearer.
-Routing and extraction move the slice pins later against the registers by a
-few ps, and ``make flat-timing`` fails where a slice's registers end more than
-10 ps from the top's at SS (``runs/top_clock_balance.rst``). In the release
-1.1 layout no buffer was needed, and the slices lie +4.1 to +5.6 ps from the
-top's registers at SS and +0.9 to +2.8 ps at FF.
+pin's slew. A slice that comes after its target of 5 ps before the mean is
+first lifted one level: its pin moves to a copy of the buffer above its leaf,
+placed on that buffer and fed from its input net. The stage then puts a
+buffer before the slice's ``clk`` pin, tries twelve cells (``BUFx2`` to
+``BUFx12``, L and R) and keeps the one that brings the slice's registers
+nearest the target, or none where no buffer comes nearer. Routing and
+extraction put the slice's registers 1 to 10 ps later against the top's than
+the estimate does, and two-level lifts came 30 to 45 ps earlier than
+estimated, so one level is the most. ``make flat-timing`` fails where a
+slice's registers end more than 10 ps from the top's at SS
+(``runs/top_clock_balance.rst``, ``runs/speed_grade.rst``).
 
 The leaves of the first and last frame-bus stations move up the tree one
 level at a time until their flops lie at least 10 ps before the registers'
-mean in the placement estimate (two levels for station 1 and one for
-station 3 in release 1.1). The first station's data comes from the frame-bus
-inputs at the registers' mean arrival, and every picosecond of hold there
-costs three at SS against the input's setup budget. The last station's branch
-crosses the south slice on one unbufferable M7 wire and would otherwise be
-clocked after the port registers' mean by more than sign-off's port skew
-allows. The clock figures of every group are in the integration notes
-(section Clock insertion delay).
+mean in the placement estimate, and a level that brings them no earlier is
+taken back. A leaf that moves up hangs on a copy of the buffer at the level
+it skips, placed on that buffer and fed from its input net, so that the
+station's long wire has a driver of its own. Hooked straight onto the upper
+net, a station's wire and pins once made every branch under that net 90 to
+108 ps late. The first station's data comes from the frame-bus inputs at the
+registers' mean arrival, and every picosecond of hold there costs three at
+SS against the input's setup budget. The last station's branch crosses the
+south slice on one unbufferable M7 wire and would otherwise be clocked after
+the port registers' mean by more than sign-off's port skew allows. Then the
+latest leaf more than 20 ps after the mean moves, one at a time, onto an
+earlier net of its clock within 40 um where that brings it nearer the mean
+(``runs/top_cts_late_leaves.rst``). The release 1.4 tree needed no such move.
+The clock figures of every group are in the integration notes (section Clock
+insertion delay).
 
 After the tree the constraints are read again with ``clock_tree_built`` set,
 so that the port budgets count from the registers' mean arrival. In the
@@ -964,6 +982,9 @@ Top routing
 
 Signals route on M2 to M7 and clock nets on M4 to M7, with 25% of every
 layer's capacity held back in global routing. M8 and M9 carry supply only.
+Before global routing, the buffers that drive the slices' ``test_mode`` pins
+become ``BUFx6f``, because the layout's runs hold ``test_mode`` constant, so
+that no repair limits its slew, and each slice pin takes 11 fF.
 Global routing (``make top-grt``) repairs setup and hold on its own
 parasitics and routes again what legalizing moved. Detailed routing
 (``make top-route``) ends with a repair on extracted parasitics that routes its

@@ -22,7 +22,7 @@ Top ports
      - 1
      - west
      - 
-     - core clock, 1.4 GHz
+     - core clock, 1.5 GHz (666 ps) in release 1.4, 1.4 GHz in release 1.3
    * - ``rst_n``
      - in
      - 1

@@ -29,7 +29,9 @@ a second for each of 6,144 regions, so 204,800 region blocks a second over
 four slices, or 51,200 per slice. At 24,576 cycles each this is 1.258 G
 cycles/s. With 10% for block changeover the clock is 1.4 GHz (714 ps). The
 sustained workload must therefore show at most 27,033 cycles per region block
-in each slice at steady state.
+in each slice at steady state. Release 1.4 is a speed grade that
+runs ``clk`` at 1.5 GHz (666 ps) with the same cycle counts, which leaves about 7%
+more margin on the frame rate.
 
 The sizing parameter is ``sde_pkg::PIPES_PER_SLICE``, planned 2 and allowed 1
 or 2. With one pipe a slice needs 49,152 cycles a block and the real-time

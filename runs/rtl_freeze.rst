@@ -88,3 +88,14 @@ above, each with its reason.
 
 The function at the ports is release 1.2's. Both levels are rebuilt from
 this commit for the release runs of runs/release_1_3.rst.
+
+Release 1.4
+-----------
+
+The RTL of release 1.4 is that of release 1.3, frozen at commit f02c3fe:
+no file under ``rtl/`` or ``tb/`` changed for the 1.5 GHz grade. The grade
+changes the period (commit 53509fc), the layout flow and the flat timing
+script (runs/speed_grade.rst). No pipeline, stage boundary or cycle count
+moved, so the latency of 15 cycles, the three cycles of the frame bus and
+the 24,616 cycles of a region block per slice are release 1.3's. The die
+areas are unchanged.

@@ -58,3 +58,17 @@ release_1_3,sde_top,sign-off (whole),7.6,0.0,10.9,0,0,6163,27957
 release_1_3,sde_slice,sign-off (release),23.5,0.0,8.5,0,0,7719,43255
 release_1_3,sde_top,sign-off (release),7.6,0.0,10.9,0,0,6163,27957
 slice_scan_hold,sde_slice,routed (flow timing),2.9,0.0,10.7,,0,7712,
+speed_grade_measure,sde_slice,sign-off (slack and clocks),10.3,0.0,10.0,0,,7903,52505
+speed_grade_measure,sde_top,sign-off (slack and clocks),6.8,0.0,10.7,0,,,38937
+speed_grade_measure,sde_top,flat timing,5.5,0.0,6.9,,,,
+speed_grade_port_pins,sde_top,flat timing,-12.6,,21.8,,,,
+speed_grade_port_pins_search,sde_top,flat timing,-12.5,,22.1,,,,
+speed_grade_no_leaf_moves,sde_top,sign-off (slack),1.0,0.0,10.2,0,,,
+speed_grade_station_copies,sde_top,sign-off (slack),9.6,0.0,10.4,0,,,
+speed_grade_restitch,sde_top,flat timing,-5.3,,16.0,,,,
+speed_grade_grt_margin_15,sde_top,global route (failed on congestion),-72.3,-622.4,-67.4,,,,
+speed_grade_grt_margin_10,sde_top,sign-off (slack and electrical),,,,0,,,
+speed_grade_lift_10,sde_top,flat timing,1.9,,15.3,,,,
+speed_grade_lift_5,sde_top,sign-off (slack and electrical),12.3,0.0,8.9,0,,,
+speed_grade_tracker_rows,sde_top,sign-off (slack),-3.2,-8.1,,0,,,
+speed_grade_release,sde_top,sign-off (slack and clocks),11.2,0.0,7.5,0,,,
