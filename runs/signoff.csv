@@ -1,32 +1,32 @@
 name,figure,value
 sde_slice,bench_region_cycles,24616
-sde_slice,cell_area_um2,7718.89
+sde_slice,cell_area_um2,7680.53
 sde_slice,core_area_um2,10352.5
 sde_slice,die_area_um2,23985.4
 sde_slice,excepted_endpoints,1026
 sde_slice,exceptions,6
-sde_slice,hold_slack_ns,0.008498
-sde_slice,max_delays_ns,5.714
-sde_slice,period_ns,0.714
-sde_slice,power_mw,106.064
-sde_slice,setup_slack_ns,0.023493
-sde_slice,synth_cells,43255
+sde_slice,hold_slack_ns,0.010959
+sde_slice,max_delays_ns,5.666
+sde_slice,period_ns,0.666
+sde_slice,power_mw,110.729
+sde_slice,setup_slack_ns,0.015283
+sde_slice,synth_cells,44307
 sde_slice,timed_endpoints,42125
-sde_slice,wire_length_um,309058
+sde_slice,wire_length_um,313802
 sde_top,bench_region_cycles,24616
-sde_top,cell_area_um2,6162.59
+sde_top,cell_area_um2,6121.69
 sde_top,core_area_um2,148727
 sde_top,die_area_um2,148727
 sde_top,excepted_endpoints,2416
 sde_top,exceptions,12
-sde_top,hold_slack_ns,0.010902
-sde_top,max_delays_ns,15.714
-sde_top,period_ns,0.714
-sde_top,power_mw,463.34
-sde_top,setup_slack_ns,0.007622
-sde_top,synth_cells,27957
+sde_top,hold_slack_ns,0.007538
+sde_top,max_delays_ns,15.666
+sde_top,period_ns,0.666
+sde_top,power_mw,484.354
+sde_top,setup_slack_ns,0.011194
+sde_top,synth_cells,27916
 sde_top,timed_endpoints,37812
-sde_top,wire_length_um,516603
+sde_top,wire_length_um,516782
 sde_top_eco,bench_region_cycles,24616
 sde_top_eco,cell_area_um2,6093.51
 sde_top_eco,core_area_um2,148727

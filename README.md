@@ -6,32 +6,40 @@ It takes corner-turned slow-time ensembles of beamformed I/Q pixels in
 of four receive angles, finds each angle's maximum frequency above a
 programmed noise floor, solves a velocity vector for every 2x2-pixel region
 and window, and keeps each region's peak speed. It is built in ASAP7 at
-1.4 GHz as a hardened slice (`sde_slice`, two FFT pipes and 34 SRAM macros)
+1.5 GHz (release 1.4; the specification asks for 1.4 GHz) as a hardened slice (`sde_slice`, two FFT pipes and 34 SRAM macros)
 placed four times as two mirrored pairs around a spine (`sde_top`, with three
 2048x39 tracker macros). The frame bus of the beamformer crosses the block
 from north to south through three pipeline stations.
 
 ![Routed top level, drawn by `make picture`](doc/images/sde_top_layout.png)
 
-**Sign-off status.** Release 1.3 is commit 0e74e40 (records to the
-closing commit of `runs/release_1_3.rst`): a new revision of the base layers
-that gates each SRAM bank's clock in the cycles in which it is neither read
-nor written, and carries ECO 1 of release 1.2 (SHIFT writes above 8 clamp to
-8, ID 0x53444502) in the RTL. Its function at the ports is release 1.2's. One
+**Sign-off status.** Release 1.4 is commit 21e185a (records to the
+closing commit of `runs/release_1_4.rst`): the 1.5 GHz speed grade of the
+block. `clk` runs at 666 ps in func at both levels, against the specification's
+714 ps, with release 1.3's RTL, cycle counts and function at the ports; the
+grade changes the layout flow only (`runs/speed_grade.rst`). One
 `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of that commit
 rebuilt both levels and ran every whole sign-off and own script
-(`runs/release_1_3.rst`); of the scripts only the power table failed, on the
-top, and it passed on the same build once the script read the slices' power
-from their own run. The slice is signed off: its whole run says
-SIGNOFF PASS. The top's whole run is OPEN on the static drop of VDD alone,
-an item where the sign-off command cannot serve this design (see below);
-every other check passes, levels included. At the release bars the slice
-passes and the top fails on that item alone. Flat timing of both levels has no
-failing end, and every slice port keeps its budget in all four placements.
-The slice draws 106.1 mW and the block 463.3 mW at TT on the sustained
-workload, against 219.9 mW and 914.2 mW at release 1.2 (`runs/power_recovery.rst`).
-The RTL of release 1.3 is frozen at commit f02c3fe (`runs/rtl_freeze.rst`).
-Every open item is listed in `signoff/pending` with its figure and cause.
+(`runs/release_1_4.rst`). The slice is signed off: its whole run says
+SIGNOFF PASS. The top's whole run in that `make signoff` failed on the
+static drop of VDD and VSS alone, an item where the sign-off command cannot
+serve this design (see below): VSS, which had passed in release 1.3, went
+over with the 4.4% more slice power of the grade while its `tool:` row was no
+longer listed. With the row back, sign-off's drop check of the same build
+reads OPEN, and every other check passes, levels included. At the release
+bars the slice passes and the top fails on that item alone. Flat timing of
+both levels has no failing end. Nine bits of the slices' spectrum link
+outputs, in the south-east and north-east placements, keep less slack flat
+than the slice alone under its budget, though all are met (open, below). The
+slice draws 110.7 mW and the block 484.4 mW at TT on the sustained workload
+at 1.5 GHz (106.1 mW and 463.3 mW at 1.4 GHz in release 1.3).
+The RTL is release 1.3's, frozen at
+commit f02c3fe (`runs/rtl_freeze.rst`). Every open item is listed in
+`signoff/pending` with its figure and cause.
+
+Release 1.3, the 1.4 GHz grade, stays buildable from its own commit:
+`git checkout 0e74e40` (records to 3b34cc3) and `make signoff`, with the
+same tools; its layouts and figures are in `runs/release_1_3.rst`.
 
 ## RTL freeze and outline
 
@@ -46,62 +54,64 @@ level's floorplan and as goals of the limits (`runs/floorplan_fixed_outlines.rst
 
 ## Targets and results
 
-Every figure below is release 1.3's, from the whole runs of its `make signoff`
-(`runs/release_1_3.rst`), unless the run column says otherwise. `runs/signoff.csv`
+Every figure below is release 1.4's, from the whole runs of its `make signoff`
+(`runs/release_1_4.rst`), unless the run column says otherwise; the last
+column gives release 1.3's at the specification's 714 ps. `runs/signoff.csv`
 holds the figures of both whole runs. "Whole sign-off" is that level's
 `signoff run`. Memory timing and power rest on typical-only SRAM views
 derated by 10%, so those figures are estimates.
 
-| Target | Limit or goal | Slice | Top | Run |
-|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | OPEN (VDD drop only, `tool:`) | whole sign-off |
-| Power at TT, sustained workload | slice at most 140 mW, block at most 600 mW | 106.1 mW (219.9 mW at release 1.2) | 463.3 mW for the block with its four slices (914.2 mW) | whole sign-off, goals (estimate) |
-| Setup at SS, 714 ps, 5% OCV, 21 ps | WNS >= 0 | +23.5 ps | +7.6 ps | whole sign-off |
-| Hold, 8 ps | WNS >= 0, and at least +5 ps kept | +31.6 ps (SS), +8.5 ps (FF) | +22.8 ps (SS), +10.9 ps (FF) | whole sign-off |
-| Scan shift at 200 MHz | met | +1,747 ps setup | +1,788 ps setup | whole sign-off |
-| Clock slew at TT | at most 60 ps | 34.4 ps | 27.3 ps | whole sign-off |
-| Port skew of clk at SS | at most 35.7 ps | 19.7 ps | 20.2 ps | whole sign-off |
-| Flat timing across both levels, SS and FF, func and shift | no failing end | | none; worst +7.6 ps setup (SS) and +5.8 ps hold (FF); across the slice pins at least +82.4 ps setup (SS) and +47.3 ps hold (FF) | `make flat-timing` |
-| Slice registers against the top's, flat | within 10 ps at SS | | -2.8 to +0.9 ps at SS, +0.4 to +3.1 ps at FF | `make flat-timing` |
-| Slice port budgets in all four placements | no bit below its budget | | none | `make port-budgets` |
-| Static IR drop | slice 1.0%, top 1.5%, both levels together 2.5% | 0.56% VDD, 0.48% VSS | sign-off 2.16% VDD (open, point load), 1.50% VSS; at most 0.95% with the load spread | whole sign-off; `make top-ir-spread` (see below) |
-| DRC | clean | pass (52 of 256 windows) | pass (311 of 1,554 windows) | whole sign-off |
-| Interconnect rules of the flow's deck over every shape | no M4.S.2 marker | none in M2 to M9 and V2 to V9 on the release 1.0 layout | the same | `make slice-drc-full`, `make top-drc-full`, not rerun since release 1.0 |
-| LVS | clean | pass | pass | whole sign-off |
-| Router violations | 0 | 0 | 0 | flow reports |
-| Equivalence of the routed netlist with the RTL | proved | see below | see below | whole sign-off; `make slice-equiv`, `make top-equiv` in CI |
-| Clock-domain crossings | every crossing listed and structured | pass | pass | whole sign-off |
-| Slice utilization, routed | 63% | 63.2% | | flow report of the routed slice |
-| Channel between slices | at most 12 um | | 10.03 um | `make top-check` |
-| SLVT share | at most 32% | 10.1% | 11.4% | `scripts/slvt_share.py` on the final DEF, in CI |
-| Spare cells in the spine | about 1% of its cells | | 285 cells in 19 groups (247 spares and 38 tie cells) | `make top-check` |
-| Velocity latency | at most 15 cycles | | 15 cycles | `make latency` |
-| Cycles per region block and slice | at most 27,033 | | 24,616 | testbench run `workload` |
-| Frame bus | exactly 3 cycles, exit below entry | | 3 cycles; pins aligned | every testbench run; `make top-check` |
-| Scan chains shifted through | every chain | 4 of 4 | 8 of 8 (the 38 spare flops stay off the chains) | `make scan-shift` |
-| Control outputs known after reset, four states | all | 4 of 4 | 5 of 5 | `make reset-xcheck` |
-| Mutants caught | 85% of 30 and 70% of 20 | 29 of 30, 20 of 20 (26 of 30 by the top testbench alone) | 26 of 30, 17 of 20 | whole sign-off |
-| Coverage, lines and branches | 90% | 100%, 100% | 99.5%, 99.4% | whole sign-off, and in CI |
+| Target | Limit or goal | Slice | Top | Run | Release 1.3, 714 ps (slice / top) |
+|---|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS | OPEN on the drop rows (`tool:`) | whole sign-off | PASS / OPEN |
+| Period of `clk` in func | goal at most 0.6667 ns (the specification's 0.714 ns) | 666 ps | 666 ps | whole sign-off, goals | 714 ps |
+| Power at TT, sustained workload | slice at most 140 mW, block at most 600 mW | 110.7 mW | 484.4 mW for the block with its four slices | whole sign-off, goals (estimate) | 106.1 / 463.3 mW |
+| Setup at SS, 5% OCV, 21 ps | WNS >= 0 | +15.3 ps | +11.2 ps | whole sign-off | +23.5 / +7.6 ps |
+| Hold, 8 ps | WNS >= 0, and at least +5 ps kept | +32.5 ps (SS), +11.0 ps (FF) | +26.4 ps (SS), +7.5 ps (FF) | whole sign-off | +8.5 / +10.9 ps (FF) |
+| Scan shift at 200 MHz | met | +1,749 ps setup | +1,915 ps setup | whole sign-off | +1,747 / +1,788 ps |
+| Clock slew at TT | at most 60 ps | 33.2 ps | 24.7 ps | whole sign-off | 34.4 / 27.3 ps |
+| Port skew of clk at SS | at most 5% of the period, 33.3 ps | 6.9 ps | 24.2 ps | whole sign-off | 19.7 / 20.2 ps (of 35.7 ps) |
+| Flat timing across both levels, SS and FF, func and shift | no failing end | | none; worst +1.9 ps setup (SS), +2.2 ps hold (FF) | `make flat-timing` | none |
+| Slice registers against the top's, flat | within 10 ps at SS | | -4.7 to -2.5 ps at SS, -9.2 to -5.8 ps at FF | `make flat-timing` | -2.8 to +0.9 ps |
+| Slice port budgets in all four placements | no bit below its budget | | 9 bits of `sp0_bin`, `sp1_bin` (SE, NE) below, all met flat (open) | `make port-budgets` | none |
+| Static IR drop | slice 1.0%, top 1.5%, both levels together 2.5% | 0.48% VDD, 0.53% VSS | sign-off 2.26% VDD, 1.56% VSS (open, point load); at most 1.03% with the load spread | whole sign-off; `make top-ir-spread` (see below) | 0.56% / 2.16% VDD |
+| DRC | clean | pass (52 of 256 windows) | pass (311 of 1,554 windows) | whole sign-off | pass |
+| Interconnect rules of the flow's deck over every shape | no M4.S.2 marker | see `runs/release_1_4.rst` | see `runs/release_1_4.rst` | `make slice-drc-full`, `make top-drc-full` | not rerun since release 1.0 |
+| LVS | clean | pass | pass | whole sign-off | pass |
+| Router violations | 0 | 0 | 0 | flow reports | 0 |
+| Equivalence of the routed netlist with the RTL | proved | see below | see below | whole sign-off; `make slice-equiv`, `make top-equiv` in CI | |
+| Clock-domain crossings | every crossing listed and structured | pass | pass | whole sign-off | pass |
+| Slice utilization, routed | 63% | 62.9% (7,729 um2) | | flow report of the routed slice | 63.2% |
+| Channel between slices | at most 12 um | | 10.03 um | `make top-check` | 10.03 um |
+| SLVT share | at most 32% | 17.1% | 5.2% | `scripts/slvt_share.py` on the final DEF, in CI | 10.1% / 11.4% |
+| Spare cells in the spine | about 1% of its cells | | 285 cells in 19 groups (247 spares and 38 tie cells) | `make top-check` | the same |
+| Velocity latency | at most 15 cycles | | 15 cycles | `make latency` | 15 |
+| Cycles per region block and slice | at most 27,033 | | 24,616 | testbench run `workload` | 24,616 |
+| Frame bus | exactly 3 cycles, exit below entry | | 3 cycles; pins aligned | every testbench run; `make top-check` | the same |
+| Scan chains shifted through | every chain | 4 of 4 | 8 of 8 (the 38 spare flops stay off the chains) | `make scan-shift` | the same |
+| Control outputs known after reset, four states | all | 4 of 4 | 5 of 5 | `make reset-xcheck` | the same |
+| Mutants caught | 85% of 30 and 70% of 20 | 29 of 30, 20 of 20 (26 of 30 by the top testbench alone) | 26 of 30, 17 of 20 | whole sign-off | 29 / 26 of 30 |
+| Coverage, lines and branches | 90% | pass | pass | whole sign-off, and in CI | 100% / 99.5% lines |
 
-The top's static drop of VDD is the one item where the sign-off command
-cannot serve this design, and its row in `signoff/pending` starts with
-`tool:`. Sign-off sinks each slice's whole load (106.1 mW, its own run's) at
-the middles of the slice's 29 M6 pin straps, which cross the slice, so the
-top's grid delivers 152 mA per slice on one line and the slice pins read
-2.16% on VDD (4.46% at release 1.2, with each slice at 218.7 mW). VSS now
-passes at 1.50%. The slice's cells draw along the whole length of those
-straps. `make top-ir-spread` stands in: OpenROAD's drop analysis of the
-routed top with the straps of the slice abstract cut into 29 pieces, every
-instance at the power of the top's sign-off run, each slice at its own run's
-figure and the supply at the same bump points. On release 1.3 it reads at
-most 0.95% (VSS, north strip) and 0.15% / 0.16% at the slice pins. The bumps
-are 16 um pads at a pitch of 27.0 um both ways, in columns that alternate
-VDD and VSS, 104 on VDD and 91 on VSS.
+The top's static drop is the one item where the sign-off command cannot
+serve this design, and its rows in `signoff/pending` start with `tool:`.
+Sign-off sinks each slice's whole load (110.7 mW, its own run's) at the
+middles of the slice's 29 M6 pin straps, which cross the slice, so the top's
+grid delivers each slice's current on one line and the slice pins read 2.26%
+on VDD and 1.56% on VSS (2.16% and 1.50% in release 1.3, with 106.1 mW a
+slice). The slice's cells draw along the whole length of those straps.
+`make top-ir-spread` stands in: OpenROAD's drop analysis of the routed top
+with the straps of the slice abstract cut into 29 pieces, every instance at
+the power of the top's sign-off run, each slice at its own run's figure and
+the supply at the same bump points. On release 1.4 it reads at most 1.03%
+(VSS, north strip) and 0.15% / 0.17% at the slice pins. The bumps are 16 um
+pads at a pitch of 27.0 um both ways, in columns that alternate VDD and VSS,
+104 on VDD and 91 on VSS.
 
 The slice's own drop and the top's add up within 2.5% on each rail: at a
-slice's cells 0.15% + 0.56% = 0.70% on VDD and 0.16% + 0.48% = 0.64% on VSS,
-and the top's worst area added to the slice's worst gives 1.28% on VDD and
-1.43% on VSS (whole slice run and `make top-ir-spread` of release 1.3).
+slice's cells 0.15% + 0.48% = 0.63% on VDD and 0.17% + 0.53% = 0.70% on VSS,
+and the top's worst area added to the slice's worst gives 1.25% on VDD and
+1.55% on VSS (whole slice run and `make top-ir-spread` of release 1.4).
 
 ## Power
 
@@ -110,20 +120,22 @@ Liberty view of each bank charges 1.345 pJ at every clock edge whatever its
 chip enable does, and every bank is read or written in only 6.19% of the
 workload's cycles. Each bank now takes its clock from a gate of its own,
 enabled by the register that drives its chip enable, and its clock pin runs
-in 6.20% of the cycles. The table gives the slice by class; the top spends
-424.3 mW (91.6%) in its four slices and 39.1 mW in its own cells.
+in 6.20% of the cycles. The table gives the slice by class; at 1.5 GHz the
+top spends 442.9 mW (91.4%) in its four slices and 41.5 mW in its own cells.
+Power on the same workload rises with the clock: the dynamic classes by about
+the 7% of the period, the fixed per-macro figure and leakage not at all.
 
-| Class | Release 1.2 | Release 1.3 |
-|---|---|---|
-| Macro clock pins | 134.4 mW | 21.3 mW |
-| Macro accesses | 0.1 mW | 0.1 mW |
-| Fixed per-macro figure of the specification | 34.4 mW | 34.4 mW |
-| Registers | 23.9 mW | 24.0 mW |
-| Clock tree and gates | 7.0 mW | 6.3 mW |
-| Other cells | 15.7 mW | 15.6 mW |
-| Leakage | 4.5 mW | 4.5 mW |
-| Slice | 219.9 mW | 106.1 mW |
-| Block | 914.2 mW | 463.3 mW |
+| Class | Release 1.2 | Release 1.3 (714 ps) | Release 1.4 (666 ps) |
+|---|---|---|---|
+| Macro clock pins | 134.4 mW | 21.3 mW | 22.8 mW |
+| Macro accesses | 0.1 mW | 0.1 mW | 0.1 mW |
+| Fixed per-macro figure of the specification | 34.4 mW | 34.4 mW | 34.4 mW |
+| Registers | 23.9 mW | 24.0 mW | 25.7 mW |
+| Clock tree and gates | 7.0 mW | 6.3 mW | 6.5 mW |
+| Other cells | 15.7 mW | 15.6 mW | 16.8 mW |
+| Leakage | 4.5 mW | 4.5 mW | 4.5 mW |
+| Slice | 219.9 mW | 106.1 mW | 110.7 mW |
+| Block | 914.2 mW | 463.3 mW | 484.4 mW |
 
 `make power-table` splits each level's sign-off run by class, unit and bank
 activity. The bank gates cost the slice 143 hold cells and 31 ps of the bank
@@ -132,91 +144,43 @@ class above 5% after the gates with its measure or the reason for none.
 
 Equivalence has two parts. Sign-off's rtl check proves every output, clock,
 reset and memory pin of the routed netlist equal to the RTL, and the next
-state of most registers one by one. The rest (1,655 of 31,023 compare points
-of the slice and 58 of 27,681 of the top in release 1.3's whole runs) it does
+state of most registers one by one. The rest (the figures of each whole run are in its report) it does
 not prove, and they rest on random runs of 20,000 cycles without a
 difference. The project's own proof (`make slice-equiv`, `make top-equiv`, in
 CI) shows the routed netlist of each level equivalent to the RTL at every
 output and memory pin from reset, with the registers not paired one to one
 and with `scan_en` and `test_mode` at 0, which covers those registers through
-what they drive. Both proofs ended EQUIVALENT on release 1.3's layouts in the
-CI run of commit 7896ca4, the top's with an unknown read in the RTL (past the
+what they drive. Both proofs ended EQUIVALENT on release 1.4's layouts in the
+CI run of commit c38b396, the top's with an unknown read in the RTL (past the
 end of the trackers' busy flags, which APB cannot reach) taken as any value
 (`runs/top_equiv.rst`).
 
-CI (`.ci/run`, `make -j 4 ci`) passed in 700 s on a clean checkout of
-commit 7896ca4 with an empty HOME, beside the top's release run. It built
-both levels' final DEF files byte for byte as release 1.3's make signoff did.
-
-## ECO 1 and release 1.2
-
-ECO 1 was a scripted stage on release 1.1's routed and filled top
-(`flow/sde_top/eco.tcl` with the edits of `eco/eco_1.tcl` at commit 0a4c30e).
-It rewired six spare cells of the group beside the APB registers and seven
-existing cells, and routed the 17 nets whose pins changed again
-(`runs/eco_1.rst`). Its sign-off configuration `signoff/sde_top_eco.toml`
-included the top's locked limits and froze release 1.1's ports, pins, pin
-order, outline, placement, base layers, clock tree and every layer from V7
-up. Figures below come from the ECO's whole run in release 1.2's
-`make signoff` unless the run column says otherwise, and the targets in that
-column are those of commit 0a4c30e.
-
-From release 1.3 the SHIFT clamp and ID revision 2 are in the RTL and the
-main testbench, which runs `shift_clamp` among its twelve runs, and ECO 1's
-patches, edits, generators and sign-off configuration are no longer in the
-mainline. To build ECO 1 again, you check out commit 0a4c30e with the
-sign-off lock folder beside the clone as it stood at that release, and run
-the ECO targets that `eco/README.rst` of that commit lists (`make eco-build`,
-then `signoff run signoff/sde_top_eco.toml`).
-
-| Target | Limit or goal | ECO 1 | Release 1.1's top | Run |
-|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | OPEN (IR drop only, `tool:`) | OPEN (IR drop only, `tool:`) | whole sign-off |
-| Frozen: ports, pins, pin order, outline, placement, base layers, clock tree, V7 to Pad | unchanged | unchanged (13 of 13) | | whole sign-off |
-| Cells added, removed, moved, resized | 0 | 0, 0, 0, 0 | | whole sign-off |
-| Nets rerouted | at most 30 | 20 (17 touched, 3 neighbours) | | whole sign-off; `make eco-compare` |
-| Spare cells used | | 6 of group 0 | | `make eco-compare` |
-| Setup at SS | within 1 ps of release 1.1 | +18.9 ps | +18.3 ps | whole sign-off |
-| Hold at FF (SS) | within 1 ps of release 1.1 | +10.8 ps (+22.7 ps) | +10.8 ps (+22.7 ps) | whole sign-off |
-| Flat timing, SS and FF, func and shift | no failing end | none; worst +6.5 ps setup, +9.8 ps hold | the same | `make eco-flat-timing` |
-| Routed netlist against the patched RTL | proved | EQUIVALENT | | `make eco-equiv` |
-| Release 1.1's netlist against the patched RTL | refuted | NOT-EQUIVALENT at `apb_prdata[0]` | | `make eco-equiv-frozen` (in CI) |
-| Patched testbench | every run passes, the changed runs fail on release 1.1's RTL | 12 of 12; `apb_reset` and `shift_clamp` fail on the frozen RTL | | `make eco-bench`, `make eco-bench-frozen` (in CI) |
-| Mutants caught | 85% of 30 and 70% of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | whole sign-off |
-| Coverage, lines and branches | 90% | 99.5%, 99.4% | 99.5%, 99.4% | whole sign-off |
-| Scan chains shifted through | every chain | 8 of 8 | 8 of 8 | `make eco-scan-shift` (development build, after the release run), `make scan-shift` |
-| DRC, LVS, router violations | clean | pass, pass, 0 | pass, pass, 0 | whole sign-off; flow reports |
-| Power at TT, sustained workload | | 914.2 mW | 914.2 mW | whole sign-off (estimate) |
-
-The ECO's release run fails on the `tool:` IR item alone, which a release
-cannot leave open, and the slice of release 1.2 keeps release 1.1's release
-verdict, which fails on its mutant score by the top testbench alone, so
-sign-off's release bars still refuse release 1.2 (`runs/release_1_2.rst`).
-
-The ECO stage stays in the flow for the next ECO, which is named by its edit
-file (`eco/README.rst`). CI runs the stage through routing on the top that
-it routed, with a test edit file that wires spares of the spine only among
-themselves and to their own tie nets, compares the result with its start,
-and shows that bad layouts fail the comparison and bad edit files stop the
-stage.
+CI (`.ci/run`, `make -j 4 ci`) passed in 930 s on a clean checkout of
+commit c38b396 with an empty HOME, beside the release's `make signoff`. Its
+flow is that of release 1.4 (commit 21e185a); later commits change records,
+documents and the pending list only.
 
 ## Open items
 
 | Item | Figure | Cause | Stand-in or next step |
 |---|---|---|---|
-| Top static IR drop of VDD (`tool:`) | 2.16% at the slice pins (limit 1.5%) in release 1.3's whole run; VSS passes at 1.50% | sign-off sinks each slice's load at the middles of its M6 pin straps | `make top-ir-spread`: at most 0.95%, 0.15% / 0.16% at the slice pins, on release 1.3's layout |
-| Register files' clocks | 13.8 mW of the slice's 106.1 mW | their clock pins follow the pipe clock (91.7% of the cycles) while their enables are high in 68.6% | gating each with its registered enable would save at most 3.4 mW; not needed for the goal, and a second change to the clock structure (`runs/power_recovery.rst`) |
-| Whole-layout DRC | device layers, V0 and M1 not run over every shape, V1 unfinished; the interconnect sections not rerun since release 1.0 | the deck's device-layer and V1 rules run for an hour or more on a whole layout | sign-off's sampled windows (52 for the slice, 311 for the top) |
+| Top static IR drop of VDD and VSS (`tool:`) | 2.26% / 1.56% at the slice pins (limit 1.5%) in release 1.4's whole run (2.16% / 1.50% in release 1.3) | sign-off sinks each slice's load at the middles of its M6 pin straps | `make top-ir-spread`: at most 1.03%, 0.15% / 0.17% at the slice pins, on release 1.4's layout |
+| Slice port budgets at the spectrum link outputs | 9 bits of `sp0_bin` and `sp1_bin` in the SE and NE placements keep 23.1 to 59.0 ps flat against 43.3 to 65.1 ps alone (all met) | at 666 ps the top's path from those pins to the spine's link registers takes more than the 40% of the period that the slice's budget leaves it | place the link capture registers nearer the east slices' pins, or give the links a budget of their own in the slice; not done in release 1.4 |
+| Stream and frame-bus input registers | +11.2 ps at the worst stream input; hold cells in front of the registers | registers 120 um inside, clocked 40 to 50 ps before the reference at SS and after it at FF (5% derate on 380 ps of insertion delay, no common-path credit) | registers at the pins were tried and changed the tree (`runs/speed_grade.rst`); a shorter tree or a port branch of its own |
+| Register files' clocks | 13.8 mW of the slice's 106.1 mW at release 1.3 | their clock pins follow the pipe clock (91.7% of the cycles) while their enables are high in 68.6% | gating each with its registered enable would save at most 3.4 mW; not needed for the goal (`runs/power_recovery.rst`) |
+| Whole-layout DRC | device layers, V0 and M1 not run over every shape; V1 see `runs/release_1_4.rst` | the deck's device-layer and V1 rules run for two hours or more on a whole layout | sign-off's sampled windows (52 for the slice, 311 for the top) |
 | Fault coverage of the bank clock gates | not measured | the project runs no test pattern generator; a bank gate's output is seen only through its macro | the slice testbench's `scan` run checks that every bank edge passes with `scan_en` high |
 
-Release 1.3 is commit 0e74e40 (`runs/release_1_3.rst`). Against release 1.2
-(commit 0a4c30e) it changes the RTL in two places (`runs/rtl_freeze.rst`):
-the bank clock gates and ECO 1's SHIFT clamp and ID, which release 1.2 had
-in metal. Both levels were laid out again, and the top's clock stage now
-moves late leaves of its tree (`runs/top_cts_late_leaves.rst`). The hand-off
-views are built by `make handoff` from the same build, and the integration
-notes (`doc/integration.rst`) give the pin map, clock latency, port budgets,
-supply, power and what is an estimate.
+Release 1.4 is commit 21e185a (`runs/release_1_4.rst`), the 1.5 GHz grade of
+release 1.3's RTL. Against release 1.3 (commit 0e74e40) it changes the
+period and the layout flow: the slice's scan chains are stitched by clock leaf
+after the tree, its hold repair keeps the setup margin and its setup is
+repaired again on the global routes; the top's stations and late slices are
+lifted by copies of the buffers they skip, the slices' `test_mode` pins get
+strong drivers, and the trackers' grid reaches the rows below and above them
+(`runs/speed_grade.rst`). The hand-off views are built by `make handoff` from
+the same build, and the integration notes (`doc/integration.rst`) give the
+pin map, clock latency, port budgets, supply, power and what is an estimate.
 
 ## Sizing
 
