@@ -72,3 +72,7 @@ speed_grade_lift_10,sde_top,flat timing,1.9,,15.3,,,,
 speed_grade_lift_5,sde_top,sign-off (slack and electrical),12.3,0.0,8.9,0,,,
 speed_grade_tracker_rows,sde_top,sign-off (slack),-3.2,-8.1,,0,,,
 speed_grade_release,sde_top,sign-off (slack and clocks),11.2,0.0,7.5,0,,,
+release_1_4,sde_slice,sign-off (whole),15.3,0.0,11.0,0,0,7681,44307
+release_1_4,sde_top,sign-off (whole),11.2,0.0,7.5,0,0,6122,27916
+release_1_4,sde_slice,sign-off (release),15.3,0.0,11.0,0,0,7681,44307
+release_1_4,sde_top,sign-off (release),11.2,0.0,7.5,0,0,6122,27916
