@@ -20,7 +20,7 @@ integration: clock-figures pin-map picture port-budgets
 integration_macros = $(if $(filter slice,$(1)),$(SLICE_MACROS),$(if $(filter top,$(1)),$(TOP_MACROS),$(TOP_MACROS) $(SLICE_MACROS)))
 integration_libs = $(call corner_libs,$(2)) $(foreach macro,$(call integration_macros,$(1)),$(LIB_DIR)/$(macro).lib) \
   $(if $(filter top,$(1)),$(INTEGRATION_SLICE)/views/sde_slice_$(2).lib)
-INTEGRATION_INPUTS := $(foreach level,$(INTEGRATION_SLICE) $(INTEGRATION_TOP),$(addprefix $(level)/6_final.,odb v spef)) \
+INTEGRATION_INPUTS := $(foreach level,$(INTEGRATION_SLICE) $(INTEGRATION_TOP),$(addprefix $(level)/6_final.,odb v rc.spef)) \
   scripts/integration_timing.tcl
 
 define integration_session
@@ -32,9 +32,9 @@ $(INTEGRATION_DIR)/$(1)_$(2)_$(3).txt: export INTEGRATION_OUTPUT := $(INTEGRATIO
 $(INTEGRATION_DIR)/$(1)_$(2)_$(3).txt: export LIB_FILES = $$(call integration_libs,$(1),$(3))
 $(INTEGRATION_DIR)/$(1)_$(2)_$(3).txt: export SDC_FILE := constraints/sde_$(if $(filter slice,$(1)),slice,top).sdc
 $(INTEGRATION_DIR)/$(1)_$(2)_$(3).txt: export FLAT_SLICE_NETLIST := $(INTEGRATION_SLICE)/6_final.v
-$(INTEGRATION_DIR)/$(1)_$(2)_$(3).txt: export FLAT_SLICE_SPEF := $(INTEGRATION_SLICE)/6_final.spef
+$(INTEGRATION_DIR)/$(1)_$(2)_$(3).txt: export FLAT_SLICE_SPEF := $(INTEGRATION_SLICE)/6_final.rc.spef
 $(INTEGRATION_DIR)/$(1)_$(2)_$(3).txt: export FLAT_TOP_NETLIST := $(INTEGRATION_TOP)/6_final.v
-$(INTEGRATION_DIR)/$(1)_$(2)_$(3).txt: export FLAT_TOP_SPEF := $(INTEGRATION_TOP)/6_final.spef
+$(INTEGRATION_DIR)/$(1)_$(2)_$(3).txt: export FLAT_TOP_SPEF := $(INTEGRATION_TOP)/6_final.rc.spef
 $(INTEGRATION_DIR)/$(1)_$(2)_$(3).txt: $(INTEGRATION_INPUTS) constraints/sde_$(if $(filter slice,$(1)),slice,top).sdc \
   $(if $(filter top,$(1)),$(INTEGRATION_SLICE)/views/sde_slice_$(3).lib)
 	@mkdir -p $(INTEGRATION_DIR)

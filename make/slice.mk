@@ -6,7 +6,7 @@ SLICE_RTL := $(shell python3 flow/common/rtl_files.py $(SLICE))
 SLICE_SDC := constraints/$(SLICE).sdc
 SLICE_NETLIST := $(SLICE_DIR)/synth/$(SLICE).v
 SLICE_RTL_COPY := $(addprefix $(SLICE_DIR)/synth/rtl/,$(notdir $(SLICE_RTL)))
-SLICE_COMMON := $(sort $(wildcard flow/common/*.tcl))
+SLICE_COMMON := $(sort $(wildcard flow/common/*.tcl tools/timer.tcl))
 SLICE_MACROS := fakeram7_256x32 fakeregfile_64x64
 
 # The placer, tree builder and router give results that depend on their thread count, so
@@ -106,6 +106,10 @@ $(SLICE_DIR)/views/%: export RESULTS_DIR := $(SLICE_DIR)
 $(SLICE_DIR)/views/%: export DONT_USE_CELLS := $(LAYOUT_DONT_USE)
 $(SLICE_DIR)/views/%: export VIEW_STAGE := $(SLICE_VIEW_STAGE)
 
+# The routed slice's views read the parasitics that sign-off reads.
+SLICE_VIEW_SPEF := $(if $(filter 6_final,$(SLICE_VIEW_STAGE)),$(SLICE_RC_SPEF))
+$(SLICE_DIR)/views/%: export VIEW_SPEF := $(SLICE_VIEW_SPEF)
+
 $(SLICE_DIR)/stamps/views: FORCE
 	$(call stamp,flow/$(SLICE)/abstract.tcl flow/$(SLICE)/views.tcl flow/$(SLICE)/setup.tcl scripts/open_pin_edge.py $(SLICE_COMMON) $(SLICE_SDC),$(PNR_VERSION) $(LAYOUT_DONT_USE) $(SLICE_VIEW_STAGE))
 
@@ -117,7 +121,7 @@ $(SLICE_DIR)/views/$(SLICE).lef: $(SLICE_DIR)/$(SLICE_VIEW_STAGE).odb $(SLICE_DI
 
 $(SLICE_DIR)/views/$(SLICE)_%.lib: export VIEW_CORNER = $*
 $(SLICE_DIR)/views/$(SLICE)_%.lib: export LIB_FILES = $(call corner_libs,$*) $(foreach macro,$(SLICE_MACROS),$(LIB_DIR)/$(macro).lib)
-$(SLICE_DIR)/views/$(SLICE)_%.lib: $(SLICE_DIR)/$(SLICE_VIEW_STAGE).odb $(SLICE_DIR)/stamps/views
+$(SLICE_DIR)/views/$(SLICE)_%.lib: $(SLICE_DIR)/$(SLICE_VIEW_STAGE).odb $(SLICE_VIEW_SPEF) $(SLICE_DIR)/stamps/views
 	@mkdir -p $(dir $@)
 	@echo "timing view of $(SLICE) at $* from $(SLICE_VIEW_STAGE), log in $(SLICE_DIR)/logs/view_$*.log"
 	@start=$$(date +%s); $(call run_pnr,flow/$(SLICE)/views.tcl,$(SLICE_DIR)/logs/view_$*.log); status=$$?; \

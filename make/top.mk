@@ -6,7 +6,7 @@ TOP_RTL := $(shell python3 flow/common/rtl_files.py $(TOP) --boxes sde_slice)
 TOP_SDC := constraints/$(TOP).sdc
 TOP_NETLIST := $(TOP_DIR)/synth/$(TOP).v
 TOP_RTL_COPY := $(addprefix $(TOP_DIR)/synth/rtl/,$(notdir $(TOP_RTL)))
-TOP_COMMON := $(sort $(wildcard flow/common/*.tcl))
+TOP_COMMON := $(sort $(wildcard flow/common/*.tcl tools/timer.tcl))
 TOP_MACROS := fakeram7_2048x39
 
 # The slice stands in the top as the abstract and slow timing view of its placed layout.
@@ -110,9 +110,9 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(TOP_SLICE_GDS) scripts/merge_bl
 # where a slice's registers lie more than FLAT_CLOCK_OFFSET_LIMIT ps from the top's at SS.
 FLAT_DIR := $(TOP_DIR)/flat
 FLAT_TOP_NETLIST ?= $(TOP_DIR)/6_final.v
-FLAT_TOP_SPEF ?= $(TOP_DIR)/6_final.spef
+FLAT_TOP_SPEF ?= $(TOP_RC_SPEF)
 FLAT_SLICE_NETLIST ?= $(BUILD)/sde_slice/6_final.v
-FLAT_SLICE_SPEF ?= $(BUILD)/sde_slice/6_final.spef
+FLAT_SLICE_SPEF ?= $(SLICE_RC_SPEF)
 FLAT_MACROS := $(TOP_MACROS) $(SLICE_MACROS)
 FLAT_MODES := func shift
 FLAT_CLOCK_OFFSET_LIMIT := 10
@@ -138,7 +138,7 @@ echo "flat timing in $(1) mode at $(2), log in $(FLAT_DIR)/$(4).log"; start=$$(d
   grep -E "^flat " $(FLAT_DIR)/$(4).log; echo "flat timing in $(1) mode at $(2) took $$(( $$(date +%s) - start )) s"; (exit $$status)
 endef
 
-flat-timing: $(TOP_DIR)/6_final.odb $(BUILD)/sde_slice/views/sde_slice_SS.lib $(BUILD)/sde_slice/views/sde_slice_FF.lib
+flat-timing: $(TOP_DIR)/6_final.odb $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF) $(BUILD)/sde_slice/views/sde_slice_SS.lib $(BUILD)/sde_slice/views/sde_slice_FF.lib
 	@mkdir -p $(FLAT_DIR)
 	@failed=0; \
 	$(call flat_session,func,slow,SS,func_slow) || failed=1; \
@@ -148,7 +148,7 @@ flat-timing: $(TOP_DIR)/6_final.odb $(BUILD)/sde_slice/views/sde_slice_SS.lib $(
 	if [ $$failed = 1 ]; then echo "flat timing: FAIL"; exit 1; fi; echo "flat timing: PASS in every mode at both corners"
 
 # The same in func mode at SS with the core clock tightened by 300 ps, which must fail.
-flat-timing-check: $(TOP_DIR)/6_final.odb $(BUILD)/sde_slice/views/sde_slice_SS.lib
+flat-timing-check: $(TOP_DIR)/6_final.odb $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF) $(BUILD)/sde_slice/views/sde_slice_SS.lib
 	@mkdir -p $(FLAT_DIR)
 	@echo "flat timing check: func mode with 300 ps more setup uncertainty"
 	@if $(call flat_session,func,slow,SS,check,FLAT_EXTRA_UNCERTAINTY=300); then \

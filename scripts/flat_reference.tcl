@@ -1,6 +1,11 @@
 # Port budget reference of the top alone
 
 set_thread_count $::env(NUM_CORES)
+
+# timer settings of the layout tool
+if {[file exists tools/timer.tcl]} {
+  source tools/timer.tcl
+}
 set corner $::env(FLAT_CORNER)
 puts "flat-reference: $::env(SIGNOFF_MODE) mode at $corner, top with the slice's timing view"
 

@@ -1,6 +1,11 @@
 # Flat timing of the top and its slices
 
 set_thread_count $::env(NUM_CORES)
+
+# timer settings of the layout tool
+if {[file exists tools/timer.tcl]} {
+  source tools/timer.tcl
+}
 set mode $::env(SIGNOFF_MODE)
 set corner $::env(FLAT_CORNER)
 set report $::env(FLAT_REPORT)

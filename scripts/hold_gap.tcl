@@ -1,6 +1,11 @@
 # Hold slack of the layout's own timer against sign-off's
 
 set_thread_count $::env(NUM_CORES)
+
+# timer settings of the layout tool
+if {[file exists tools/timer.tcl]} {
+  source tools/timer.tcl
+}
 source flow/$::env(DESIGN_NAME)/setup.tcl
 set stage $::env(GAP_STAGE)
 puts "hold-gap: $::env(DESIGN_NAME) at $stage, the flow's extraction, both corners in one session"

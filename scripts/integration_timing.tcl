@@ -4,6 +4,11 @@
 if {[info commands set_thread_count] ne ""} {
   set_thread_count $::env(NUM_CORES)
 }
+
+# timer settings of the layout tool
+if {[file exists tools/timer.tcl]} {
+  source tools/timer.tcl
+}
 set level $::env(INTEGRATION_LEVEL)
 set mode $::env(SIGNOFF_MODE)
 set corner $::env(INTEGRATION_CORNER)

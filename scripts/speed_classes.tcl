@@ -1,6 +1,11 @@
 # Near-critical ends of the flat top by unit and cause
 
 set_thread_count $::env(NUM_CORES)
+
+# timer settings of the layout tool
+if {[file exists tools/timer.tcl]} {
+  source tools/timer.tcl
+}
 set corner $::env(FLAT_CORNER)
 set report $::env(SPEED_REPORT)
 set memories $::env(SPEED_MEMORIES)

@@ -5,6 +5,12 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set platform $::env(PLATFORM_DIR)
 
+# timer settings of the layout tool
+set hold_repair_options {}
+if {[file exists tools/timer.tcl]} {
+  source tools/timer.tcl
+}
+
 proc read_libraries {} {
   foreach lib $::env(LIB_FILES) {
     read_liberty $lib

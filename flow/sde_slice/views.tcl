@@ -26,7 +26,9 @@ set clock_tree_built 1
 read_constraints
 
 # load the parasitics of the stage
-if {[is_routed]} {
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  read_spef $::env(VIEW_SPEF)
+} elseif {[is_routed]} {
   read_spef $results/$stage.spef
 } else {
   estimate_parasitics -placement

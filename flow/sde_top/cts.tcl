@@ -458,7 +458,9 @@ report_stage_timing 4_1_tree
 save_stage 4_1_tree
 
 # Repair setup at the slow corner and hold at both, and keep a margin of hold
-# for the wires that routing adds.
+# for the wires that routing adds. This repair keeps its default padding of
+# ends that meet the margin, because with only missed ends padded the crowded
+# station rows sent fixes back and left 757 ends up to 37 ps short.
 repair_timing -setup
 repair_hold $hold_margin
 report_design_area

@@ -24,10 +24,11 @@ estimate_parasitics -global_routing
 report_stage_timing 5_1_global
 
 # Repair on the global routes, and route again what legalizing moved. Hold
-# gets no margin here, because the routed layout is repaired once more.
+# gets no margin here, because the routed layout is repaired once more, and
+# only ends that miss are padded.
 repair_design
 repair_timing -setup
-repair_hold $global_route_hold_margin
+repair_hold $global_route_hold_margin $hold_repair_options
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -98,9 +98,9 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 # Repair hold with the delay cells freed for this repair alone. The strips lie
 # far out on the tree, and the frame-bus inputs there need about 50 ps of hold
 # at FF, which these cells give with a quarter of the buffers.
-proc repair_hold {margin} {
+proc repair_hold {margin {options {}}} {
   unset_dont_use $::hold_cells
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin {*}$options
   set_dont_use $::hold_cells
 }
 
