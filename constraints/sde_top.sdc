@@ -71,42 +71,56 @@ if {[info exists ::port_reference]} {
   set apb_outside [at_mean_arrival pclk]
 }
 
+# With the slow and fast corners in one session, as the layout's repairs run,
+# the budget reference's clock arrives later at FF than in a session of the
+# fast corner alone (236 ps against 214 ps on release 1.4's top), so the
+# worst input hold end read 10 ps better than sign-off. The layout's own runs
+# therefore tighten every port's hold budget by 5% of the slow corner's mean
+# latency once the tree is built. Sign-off and flat timing, one corner a
+# session, keep the plain budget.
+set core_hold_extra 0.0
+set apb_hold_extra 0.0
+if {$sde_mode eq "flow" && [info exists ::clock_tree_built] && $::clock_tree_built} {
+  set core_hold_extra [expr {0.05 * [mean_clock_arrival clk slow]}]
+  set apb_hold_extra [expr {0.05 * [mean_clock_arrival pclk slow]}]
+}
+
 # ingest stream
 set ingest_inputs [get_ports {s_axis_tdata* s_axis_tuser* s_axis_tlast s_axis_tvalid}]
 set_input_delay {*}$core_outside -max 390 $ingest_inputs
-set_input_delay {*}$core_outside -min 0 $ingest_inputs
+set_input_delay {*}$core_outside -min [expr {-$core_hold_extra}] $ingest_inputs
 set_output_delay {*}$core_outside -max 390 [get_ports s_axis_tready]
-set_output_delay {*}$core_outside -min 0 [get_ports s_axis_tready]
+set_output_delay {*}$core_outside -min $core_hold_extra [get_ports s_axis_tready]
 
 # output stream
 set_input_delay {*}$core_outside -max 285 [get_ports m_axis_tready]
-set_input_delay {*}$core_outside -min 0 [get_ports m_axis_tready]
+set_input_delay {*}$core_outside -min [expr {-$core_hold_extra}] [get_ports m_axis_tready]
 set egress_outputs [get_ports {m_axis_tdata* m_axis_tlast m_axis_tvalid}]
 set_output_delay {*}$core_outside -max 285 $egress_outputs
-set_output_delay {*}$core_outside -min 0 $egress_outputs
+set_output_delay {*}$core_outside -min $core_hold_extra $egress_outputs
 
 # frame bus
 set_input_delay {*}$core_outside -max 320 [get_ports fbus_in*]
-set_input_delay {*}$core_outside -min 0 [get_ports fbus_in*]
+set_input_delay {*}$core_outside -min [expr {-$core_hold_extra}] [get_ports fbus_in*]
 set_output_delay {*}$core_outside -max 320 [get_ports fbus_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports fbus_out*]
+set_output_delay {*}$core_outside -min $core_hold_extra [get_ports fbus_out*]
 
 # Give APB 40% of its period outside each way, which is 4 ns in func. Shift
 # runs pclk at 5 ns, where a fixed 4 ns would leave the register file 1 ns.
 set apb_budget [expr {0.4 * $apb_period}]
 set apb_inputs [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
 set_input_delay {*}$apb_outside -max $apb_budget $apb_inputs
-set_input_delay {*}$apb_outside -min 0 $apb_inputs
+set_input_delay {*}$apb_outside -min [expr {-$apb_hold_extra}] $apb_inputs
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
 set_output_delay {*}$apb_outside -max $apb_budget $apb_outputs
-set_output_delay {*}$apb_outside -min 0 $apb_outputs
+set_output_delay {*}$apb_outside -min $apb_hold_extra $apb_outputs
 
 # Give the scan ports 40% of the core period outside in every mode.
 set scan_budget [expr {0.4 * $core_period}]
 set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
+set_input_delay {*}$core_outside -min [expr {-$core_hold_extra}] [get_ports scan_in*]
 set_output_delay {*}$core_outside -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+set_output_delay {*}$core_outside -min $core_hold_extra [get_ports scan_out*]
 
 # The resets assert asynchronously into their synchronisers. Bound the wire
 # from each pin to one period of its domain and drop hold, which the
