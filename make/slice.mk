@@ -111,7 +111,7 @@ SLICE_VIEW_SPEF := $(if $(filter 6_final,$(SLICE_VIEW_STAGE)),$(SLICE_RC_SPEF))
 $(SLICE_DIR)/views/%: export VIEW_SPEF := $(SLICE_VIEW_SPEF)
 
 $(SLICE_DIR)/stamps/views: FORCE
-	$(call stamp,flow/$(SLICE)/abstract.tcl flow/$(SLICE)/views.tcl flow/$(SLICE)/setup.tcl scripts/open_pin_edge.py $(SLICE_COMMON) $(SLICE_SDC),$(PNR_VERSION) $(LAYOUT_DONT_USE) $(SLICE_VIEW_STAGE))
+	$(call stamp,flow/$(SLICE)/abstract.tcl flow/$(SLICE)/views.tcl flow/$(SLICE)/setup.tcl scripts/open_pin_edge.py $(SLICE_COMMON) $(SLICE_SDC),$(PNR_VERSION) $(LAYOUT_DONT_USE) $(SLICE_VIEW_STAGE) $(SLICE_VIEW_SPEF))
 
 $(SLICE_DIR)/views/$(SLICE).lef: $(SLICE_DIR)/$(SLICE_VIEW_STAGE).odb $(SLICE_DIR)/stamps/views
 	@mkdir -p $(dir $@)
