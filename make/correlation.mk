@@ -42,3 +42,25 @@ $(CORRELATION_DIR)/$(1)_$(2).tsv: FORCE
 	  grep -E "^correlation" $$(@:.tsv=.log); exit $$$$status
 endef
 $(foreach level,sde_slice sde_top,$(foreach corner,SS FF,$(eval $(call correlation_session,$(level),$(corner)))))
+
+# Hold cells of each level's final layout at FF in func mode, on sign-off's
+# parasitics, with the stage that placed each one.
+CENSUS_DIR := $(BUILD)/hold_census
+CENSUS_RUN ?= the build of commit $(shell git rev-parse --short HEAD)
+census_stages_sde_slice := 4_cts 5_1_grt 6_final
+census_stages_sde_top := 4_cts 5_1_global 5_route 6_final
+
+.PHONY: hold-census
+hold-census: $(CENSUS_DIR)/sde_slice.rst $(CENSUS_DIR)/sde_top.rst
+
+$(CENSUS_DIR)/%.rst: $(CENSUS_DIR)/%.tsv
+	@python3 -B scripts/hold_census.py $< $(foreach stage,$(census_stages_$*),--stage $(stage)=$(BUILD)/$*/$(stage).def) \
+	  --table $@ --run "$(CENSUS_RUN)"
+
+$(CENSUS_DIR)/%.tsv: $(BUILD)/%/6_final.odb $(BUILD)/%/6_final.rc.spef scripts/hold_census.tcl
+	@mkdir -p $(dir $@)
+	@echo "hold-census: $*, log in $(@:.tsv=.log)"
+	@DESIGN_NAME=$* CENSUS_CORNER=FF CENSUS_OUTPUT=$@ CENSUS_DB=$(BUILD)/$*/6_final.odb CENSUS_SPEF=$(BUILD)/$*/6_final.rc.spef \
+	  SDC_FILE=constraints/$*.sdc CENSUS_LIB_FILES="$(call correlation_libs,$*,FF)" \
+	  $(call run_pnr,scripts/hold_census.tcl,$(@:.tsv=.log)); status=$$?; grep -E "^hold-census" $(@:.tsv=.log); exit $$status
+.SECONDARY: $(CENSUS_DIR)/sde_slice.tsv $(CENSUS_DIR)/sde_top.tsv

@@ -6,7 +6,7 @@ SLICE_RTL := $(shell python3 flow/common/rtl_files.py $(SLICE))
 SLICE_SDC := constraints/$(SLICE).sdc
 SLICE_NETLIST := $(SLICE_DIR)/synth/$(SLICE).v
 SLICE_RTL_COPY := $(addprefix $(SLICE_DIR)/synth/rtl/,$(notdir $(SLICE_RTL)))
-SLICE_COMMON := $(sort $(wildcard flow/common/*.tcl tools/timer.tcl))
+SLICE_COMMON := $(sort $(wildcard flow/common/*.tcl tools/repair.tcl))
 SLICE_MACROS := fakeram7_256x32 fakeregfile_64x64
 
 # The placer, tree builder and router give results that depend on their thread count, so
@@ -106,8 +106,9 @@ $(SLICE_DIR)/views/%: export RESULTS_DIR := $(SLICE_DIR)
 $(SLICE_DIR)/views/%: export DONT_USE_CELLS := $(LAYOUT_DONT_USE)
 $(SLICE_DIR)/views/%: export VIEW_STAGE := $(SLICE_VIEW_STAGE)
 
-# The routed slice's views read the parasitics that sign-off reads.
-SLICE_VIEW_SPEF := $(if $(filter 6_final,$(SLICE_VIEW_STAGE)),$(SLICE_RC_SPEF))
+# The views read the parasitics of the router's extraction, as the top's layout
+# was closed against them. SLICE_VIEW_SPEF names another file.
+SLICE_VIEW_SPEF ?=
 $(SLICE_DIR)/views/%: export VIEW_SPEF := $(SLICE_VIEW_SPEF)
 
 $(SLICE_DIR)/stamps/views: FORCE

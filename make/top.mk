@@ -6,7 +6,7 @@ TOP_RTL := $(shell python3 flow/common/rtl_files.py $(TOP) --boxes sde_slice)
 TOP_SDC := constraints/$(TOP).sdc
 TOP_NETLIST := $(TOP_DIR)/synth/$(TOP).v
 TOP_RTL_COPY := $(addprefix $(TOP_DIR)/synth/rtl/,$(notdir $(TOP_RTL)))
-TOP_COMMON := $(sort $(wildcard flow/common/*.tcl tools/timer.tcl))
+TOP_COMMON := $(sort $(wildcard flow/common/*.tcl tools/repair.tcl))
 TOP_MACROS := fakeram7_2048x39
 
 # The slice stands in the top as the abstract and slow timing view of its placed layout.

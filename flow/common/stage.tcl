@@ -5,10 +5,10 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set platform $::env(PLATFORM_DIR)
 
-# timer settings of the layout tool
+# repair options of the layout tool
 set hold_repair_options {}
-if {[file exists tools/timer.tcl]} {
-  source tools/timer.tcl
+if {[file exists tools/repair.tcl]} {
+  source tools/repair.tcl
 }
 
 proc read_libraries {} {
@@ -80,26 +80,37 @@ proc save_stage {stage} {
 }
 
 # Put a buffer behind every input port that drives logic directly, so that each switching
-# input meets one buffer at the pin. Clocks and the ports listed as static are left alone.
-proc buffer_bare_inputs {buffer_cell static_ports} {
+# input meets one buffer, inverter or delay cell at the pin, and return the nets of the ports that got
+# one. Clocks and the ports listed as static are left alone.
+proc bare_inputs {static_ports} {
   set block [ord::get_db_block]
-  set inserted 0
+  set bare {}
   foreach port [all_inputs -no_clocks] {
     set name [get_name $port]
     if {$name in $static_ports} continue
     set net [[$block findBTerm $name] getNet]
-    set bare 0
     foreach iterm [$net getITerms] {
-      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set bare 1
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![regexp {^(BUF|HB|INV)} $master]} {
+        lappend bare $name
+        break
       }
     }
-    if {!$bare} continue
-    regsub -all {[^A-Za-z0-9_]} $name _ stem
-    insert_buffer -net [$net getName] -buffer_cell $buffer_cell -buffer_name ${stem}_port_buffer -net_name ${stem}_port
-    incr inserted
   }
-  puts "ports: $inserted input buffers inserted"
+  return $bare
+}
+
+proc buffer_bare_inputs {buffer_cell static_ports} {
+  set block [ord::get_db_block]
+  set touched {}
+  foreach name [bare_inputs $static_ports] {
+    set net [[$block findBTerm $name] getNet]
+    regsub -all {[^A-Za-z0-9_]} $name _ stem
+    lappend touched [$net getName]
+    insert_buffer -net [$net getName] -buffer_cell $buffer_cell -buffer_name ${stem}_port_buffer -net_name ${stem}_port
+  }
+  puts "ports: [llength $touched] input buffers inserted"
+  return $touched
 }
 
 # Write the worst paths and the slack figures of a placed stage, and print the summary.

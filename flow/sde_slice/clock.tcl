@@ -37,7 +37,7 @@ repair_timing -setup -setup_margin $cts_setup_margin
 report_stage_timing 4_2_setup
 
 # repair hold at the fast corner, memory inputs included
-repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margin {*}$hold_repair_options
+repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margin
 report_stage_timing 4_3_hold
 
 # legalize and save

@@ -4,6 +4,25 @@ source [file join [file dirname [info script]] setup.tcl]
 set clock_tree_built 1
 load_corners 5_2_route
 
+# Buffer the inputs that setup repair after the tree hung logic on, and route
+# the change, because every switching port needs a buffer at its pin.
+if {[llength [bare_inputs {scan_en test_mode}]]} {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  global_route -start_incremental
+  set bare [buffer_bare_inputs $port_buffer {scan_en test_mode}]
+  detailed_placement
+  foreach name $bare {
+    foreach net [list [[ord::get_db_block] findNet $name] [[ord::get_db_block] findNet [regsub -all {[^A-Za-z0-9_]} $name _]_port]] {
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  lassign [split $signal_layers -] bottom_layer top_layer
+  detailed_route -output_drc $reports/6_eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+}
+
 # fill the rows
 filler_placement $fill_cells
 global_connect
