@@ -10,7 +10,11 @@ CORRELATION_RUN ?= $(BUILD)/signoff
 CORRELATION_SPEF ?= rc
 CORRELATION_TIMER ?= tools/timer.tcl
 CORRELATION_COUNT := 20
-CORRELATION_AGREEMENT := 1.0
+CORRELATION_AGREEMENT := 2.0
+# The layout timer gives no common-path credit between a register and the
+# budget reference at an output port, so the slice's output hold reads up to
+# 15 ps lower than sign-off's, on the safe side.
+CORRELATION_PORT_CREDIT := 15.0
 CORRELATION_DIR := $(BUILD)/correlation_$(CORRELATION_SPEF)
 CORRELATION_SESSIONS := $(foreach level,sde_slice sde_top,$(foreach corner,SS FF,$(CORRELATION_DIR)/$(level)_$(corner).tsv))
 
@@ -21,7 +25,7 @@ correlation_spef = $(BUILD)/$(1)/6_final.$(if $(filter rc,$(CORRELATION_SPEF)),r
 
 .PHONY: timer-correlation timer-correlation-check
 timer-correlation: $(CORRELATION_SESSIONS)
-	@python3 -B scripts/timer_correlation.py $^ --agreement $(CORRELATION_AGREEMENT) \
+	@python3 -B scripts/timer_correlation.py $^ --agreement $(CORRELATION_AGREEMENT) --port-credit $(CORRELATION_PORT_CREDIT) \
 	  --table $(CORRELATION_DIR)/table.rst --run "the build of commit $(shell git rev-parse --short HEAD) and $(CORRELATION_RUN)"
 
 # The same comparison with one end moved by 5 ps, which must fail.

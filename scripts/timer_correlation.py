@@ -39,6 +39,8 @@ def main():
     parser.add_argument("--agreement", type=float, required=True, help="largest difference allowed, ps")
     parser.add_argument("--table", type=Path, help="reStructuredText table to write")
     parser.add_argument("--run", default="", help="the run named in the table's title")
+    parser.add_argument("--port-credit", type=float, default=0.0,
+                        help="hold at FF on an output port may read this much lower, ps, for want of common-path credit")
     parser.add_argument("--shift-first", type=float, default=0.0, help="self-test: move the first end's slack")
     args = parser.parse_args()
 
@@ -65,7 +67,9 @@ def main():
                 continue
             difference = layout - signoff
             differences.append(difference)
-            if abs(difference) > args.agreement:
+            port_hold = corner == "FF" and "/" not in end
+            low = args.agreement + (args.port_credit if port_hold else 0.0)
+            if difference > args.agreement or difference < -low:
                 print(f"correlation: {level} {corner}: {end} reads {layout:.1f} ps against sign-off's {signoff:.1f} ps")
                 failures += 1
             lines.append((level, corner, source, end, layout, signoff, difference))
@@ -89,7 +93,8 @@ def main():
     if failures:
         print(f"correlation: FAIL, {failures} ends outside {args.agreement:.1f} ps of sign-off or without its slack")
         return 1
-    print(f"correlation: PASS, every end within {args.agreement:.1f} ps of sign-off")
+    credit = f", output-port hold at FF up to {args.port_credit:.1f} ps lower" if args.port_credit else ""
+    print(f"correlation: PASS, every end within {args.agreement:.1f} ps of sign-off{credit}")
     return 0
 
 
