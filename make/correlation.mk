@@ -5,7 +5,8 @@
 # timer's own worst, against the per-end tables of a sign-off run of the same
 # layout. CORRELATION_SPEF picks the parasitics: rc for the files that flat
 # timing and the port budgets read, flow for the layout's own extraction.
-# An empty CORRELATION_TIMER leaves the timer at its defaults.
+# An empty CORRELATION_TIMER leaves the timer at its defaults, and
+# CORRELATION_EXTRA names a folder of LEVEL_CORNER.ends files of more ends.
 CORRELATION_RUN ?= $(BUILD)/signoff
 CORRELATION_SPEF ?= rc
 CORRELATION_TIMER ?= tools/timer.tcl
@@ -15,7 +16,7 @@ CORRELATION_AGREEMENT := 2.0
 # budget reference at an output port, so the slice's output hold reads up to
 # 15 ps lower than sign-off's, on the safe side.
 CORRELATION_PORT_CREDIT := 15.0
-CORRELATION_DIR := $(BUILD)/correlation_$(CORRELATION_SPEF)
+CORRELATION_DIR := $(BUILD)/correlation_$(CORRELATION_SPEF)$(if $(CORRELATION_TIMER),,_defaults)
 CORRELATION_SESSIONS := $(foreach level,sde_slice sde_top,$(foreach corner,SS FF,$(CORRELATION_DIR)/$(level)_$(corner).tsv))
 
 correlation_libs = $(call corner_libs,$(2)) $(if $(filter sde_slice,$(1)), \
@@ -41,7 +42,8 @@ $(CORRELATION_DIR)/$(1)_$(2).tsv: FORCE
 	@echo "correlation: $(1) at $(2), log in $$(@:.tsv=.log)"; \
 	  DESIGN_NAME=$(1) CORR_CORNER=$(2) CORR_TIMER=$(CORRELATION_TIMER) CORR_COUNT=$(CORRELATION_COUNT) CORR_OUTPUT=$$@ \
 	  CORR_DB=$(BUILD)/$(1)/6_final.odb CORR_SPEF=$$(call correlation_spef,$(1)) SDC_FILE=constraints/$(1).sdc \
-	  CORR_TABLE=$(CORRELATION_RUN)/$(1)/timing/func/$(2)/sta.tsv CORR_LIB_FILES="$$(call correlation_libs,$(1),$(2))" \
+	  CORR_TABLE=$(CORRELATION_RUN)/$(1)/timing/func/$(2)/sta.tsv \
+	  CORR_EXTRA_ENDS=$(if $(CORRELATION_EXTRA),$(CORRELATION_EXTRA)/$(1)_$(2).ends) CORR_LIB_FILES="$$(call correlation_libs,$(1),$(2))" \
 	  $$(call run_pnr,scripts/timer_correlation.tcl,$$(@:.tsv=.log)); status=$$$$?; \
 	  grep -E "^correlation" $$(@:.tsv=.log); exit $$$$status
 endef

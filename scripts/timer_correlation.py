@@ -83,7 +83,7 @@ def main():
                "     - Sign-off (ps)", "     - Difference (ps)"]
         for level, corner, source, end, layout, signoff, difference in lines:
             check = "setup at SS" if corner == "SS" else "hold at FF"
-            out += [f"   * - {level}", f"     - {check}", f"     - {'sign-off' if source == 'signoff' else 'layout timer'}",
+            out += [f"   * - {level}", f"     - {check}", f"     - {dict(signoff='sign-off', layout='layout timer').get(source, 'another session')}",
                     f"     - ``{end}``", f"     - {layout:.1f}",
                     f"     - {'none' if signoff is None else f'{signoff:.1f}'}",
                     f"     - {'' if difference is None else f'{difference:+.1f}'}"]

@@ -63,10 +63,18 @@ foreach path [lrange [find_timing_paths -path_delay $delay -group_path_count $co
   lappend own_ends [get_full_name [get_property $path endpoint]]
 }
 
-# Time each end of both lists and write it with sign-off's slack.
+# Ends that another session found worst, where a file names them
+set extra_ends {}
+if {[info exists ::env(CORR_EXTRA_ENDS)] && $::env(CORR_EXTRA_ENDS) ne ""} {
+  set file [open $::env(CORR_EXTRA_ENDS)]
+  set extra_ends [split [string trim [read $file]] \n]
+  close $file
+}
+
+# Time each end of the lists and write it with sign-off's slack.
 set output [open $::env(CORR_OUTPUT) w]
 puts $output "# level corner list end layout_ps signoff_ps"
-foreach {list ends} [list signoff [dict keys $signoff_ends] layout $own_ends] {
+foreach {list ends} [list signoff [dict keys $signoff_ends] layout $own_ends extra $extra_ends] {
   foreach end $ends {
     set pins [get_pins -quiet $end]
     if {![llength $pins]} {
@@ -81,7 +89,10 @@ foreach {list ends} [list signoff [dict keys $signoff_ends] layout $own_ends] {
       puts "correlation: error: no $delay path to $end"
       exit 1
     }
-    set signoff_slack [expr {[dict exists $worst $end] ? [format %.2f [dict get $worst $end]] : "none"}]
+    set signoff_slack none
+    if {[dict exists $worst $end]} {
+      set signoff_slack [format %.2f [dict get $worst $end]]
+    }
     puts $output [format "%s\t%s\t%s\t%s\t%.2f\t%s" $::env(DESIGN_NAME) $corner $list $end [get_property [lindex $path 0] slack] $signoff_slack]
   }
 }
