@@ -76,3 +76,5 @@ release_1_4,sde_slice,sign-off (whole),15.3,0.0,11.0,0,0,7681,44307
 release_1_4,sde_top,sign-off (whole),11.2,0.0,7.5,0,0,6122,27916
 release_1_4,sde_slice,sign-off (release),15.3,0.0,11.0,0,0,7681,44307
 release_1_4,sde_top,sign-off (release),11.2,0.0,7.5,0,0,6122,27916
+drc_full_v1_windows,sde_slice,whole-layout DRC V1 by windows,,,,,4,,
+drc_full_v1_windows,sde_top,whole-layout DRC V1 by windows,,,,,24,,

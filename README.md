@@ -76,7 +76,7 @@ derated by 10%, so those figures are estimates.
 | Slice port budgets in all four placements | no bit below its budget | | 9 bits of `sp0_bin`, `sp1_bin` (SE, NE) below, all met flat (open) | `make port-budgets` | none |
 | Static IR drop | slice 1.0%, top 1.5%, both levels together 2.5% | 0.48% VDD, 0.53% VSS | sign-off 2.26% VDD, 1.56% VSS (open, point load); at most 1.03% with the load spread | whole sign-off; `make top-ir-spread` (see below) | 0.56% / 2.16% VDD |
 | DRC | clean | pass (52 of 256 windows) | pass (311 of 1,554 windows) | whole sign-off | pass |
-| Interconnect rules of the flow's deck over every shape | no M4.S.2 marker | see `runs/release_1_4.rst` | see `runs/release_1_4.rst` | `make slice-drc-full`, `make top-drc-full` | not rerun since release 1.0 |
+| Interconnect rules of the flow's deck over every shape | no M4.S.2 marker | see `runs/release_1_4.rst` | see `runs/release_1_4.rst`, and `runs/drc_full_v1_windows.rst` for V1 | `make slice-drc-full`, `make top-drc-full` | not rerun since release 1.0 |
 | LVS | clean | pass | pass | whole sign-off | pass |
 | Router violations | 0 | 0 | 0 | flow reports | 0 |
 | Equivalence of the routed netlist with the RTL | proved | see below | see below | whole sign-off; `make slice-equiv`, `make top-equiv` in CI | |
@@ -218,7 +218,8 @@ from outside the repository but the ASAP7 kit in `$FLOW_HOME/platforms/asap7`.
 | `make power-table`, `make power-table-check` | each level's power by class, unit and bank activity from its sign-off run, and the same on a table with its largest instance left out, which must fail |
 | `make slice-bench`, `make slice-bench-gate-check` | the slice testbench's seven runs, with the clock checks of every bank and clock gate, and the same checks on bad copies of the bank and gate wrappers, which must fail |
 | `make top-equiv`, `make top-equiv-check` | the equivalence proof of the routed top, and the same proof of a netlist with one gate changed, which must be refuted |
-| `make slice-drc-full`, `make top-drc-full` | the flow's KLayout deck, section by section from M2 to V9, over every shape of a level's GDS (a diagnostic; most sections take minutes, V1 over two hours) |
+| `make slice-drc-full`, `make top-drc-full` | the flow's KLayout deck, section by section from M2 to V9, over every shape of a level's GDS (a diagnostic; most sections take minutes, and V1 runs flat on 20 um windows, four at a time, as `runs/drc_full_v1_windows.rst` explains) |
+| `make drc-windows-check` | the merge of the slice's V1 windows again, and the same with one window report missing or cut short, which must fail |
 | `make slice-check`, `make top-check` | floorplan and scan checks of a placed level |
 | `make cases` | regenerate the test cases from the reference model |
 | `make eco-layout`, `make eco-compare`, `make eco-compare-check`, `make eco-layout-check` | an ECO on the routed top, named by its edit file in `ECO`: the metal-only stage, its comparison with its start and that comparison on bad copies, and the stage on bad edit files (`eco/README.rst`) |
