@@ -148,12 +148,40 @@ their pins), so these markers are counted and not judged. They need no fix
 in the design. A different flop for the reset synchronisers would only move
 them, since no other ASAP7 flop has an asynchronous reset.
 
+Seeded errors
+-------------
+
+Because the slice breaks V1.S.4 alone, a 45 um square of it (40 to 85 um on
+both axes) was run both ways with 860 extra V1 cuts, most of them within
+0.15 um of the window lines at 60 and 80 um, some overlapping and some too
+narrow. The unsplit deep run took 295 s. Every rule that reports edge pairs
+agrees marker by marker, and V1.S.3 after ordering the two edges of each
+pair:
+
+.. code-block:: text
+
+   V1.S.1                        227      227  same
+   V1.S.2                         56       56  same
+   V1.S.3                        256      256  same after ordering edges
+   V1.S.4                        165      165  same
+   V1.W.1                        258      258  same
+   V1.M1.EN.1                      1        1  same
+
+The three rules that report cut polygons (V1.AUX.1, V1.M2.AUX.2 and
+V1.M2.EN.2) cover exactly the same area both ways, but overlapping cuts from
+different cells are split into polygons differently: 1,698 against 1,689,
+761 against 763 and 632 against 634. Deep mode keeps cuts of different cells
+apart where flat mode merges them, wherever they lie, so this is a
+difference of the flat mode and not of the windows. The first run of this
+test also found that the merge dropped a marker that a rule reports twice
+in one window (V1.AUX.1 lists a cut once for M1 and once for M2), so the
+merge now drops repeats between windows only.
+
 Not checked
 -----------
 
-The slice has markers of V1.S.4 alone, so the equality of the two methods is
-shown with markers for that rule only. For the other eight rules it rests on
-the empty reports of both runs and on the clip border, which is twenty times
-the longest rule distance. The top's V1 section was not run unsplit, so its
-windowed result has no reference. The other 16 sections were not rerun, and
+The top's V1 section was not run unsplit, so its windowed result has no
+reference. A layout with overlapping cuts from different cells can give a
+different count of V1.AUX.1, V1.M2.AUX.2 or V1.M2.EN.2 markers than a deep
+run over the same area. The other 16 sections were not rerun, and
 ``make top-drc-full`` as a whole was not run here.

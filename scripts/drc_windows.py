@@ -95,7 +95,8 @@ def bounds(value):
 
 def merge(windows, folder, output, margin):
     header = None
-    kept = {}
+    kept = []
+    owner = {}
     duplicates = 0
     for name, clip, core in windows:
         report = os.path.join(folder, f"{name}.lyrdb")
@@ -127,21 +128,22 @@ def merge(windows, folder, output, margin):
             inner = margin / 2
             if box[0] < clip[0] + inner or box[1] < clip[1] + inner or box[2] > clip[2] - inner or box[3] > clip[3] - inner:
                 sys.exit(f"drc: a marker in {report} reaches the window border, so the margin is too small: {value}")
+            # a rule may report one place twice, so drop repeats between windows alone
             key = (item.findtext("category"), value)
-            if key in kept:
+            if owner.setdefault(key, name) != name:
                 duplicates += 1
                 continue
-            kept[key] = item
+            kept.append((key, item))
 
     # write one report with every window's markers
     items = header.find("items")
     for item in list(items):
         items.remove(item)
-    for key in sorted(kept, key=lambda key: (key[0], bounds(key[1]), key[1])):
-        items.append(kept[key])
+    for key, item in sorted(kept, key=lambda entry: (entry[0][0], bounds(entry[0][1]), entry[0][1])):
+        items.append(item)
     ElementTree.ElementTree(header).write(output + ".new", encoding="utf-8", xml_declaration=True)
     os.replace(output + ".new", output)
-    counts = collections.Counter(rule.strip("'") for rule, _ in kept)
+    counts = collections.Counter(key[0].strip("'") for key, _ in kept)
     print(f"drc: {len(kept)} markers from {len(windows)} windows, {duplicates} duplicates dropped")
     for rule, count in sorted(counts.items()):
         print(f"  {rule:24s} {count}")
