@@ -168,11 +168,13 @@ pair:
    V1.M1.EN.1                      1        1  same
 
 The three rules that report cut polygons (V1.AUX.1, V1.M2.AUX.2 and
-V1.M2.EN.2) cover exactly the same area both ways, but overlapping cuts from
-different cells are split into polygons differently: 1,698 against 1,689,
-761 against 763 and 632 against 634. Deep mode keeps cuts of different cells
-apart where flat mode merges them, wherever they lie, so this is a
-difference of the flat mode and not of the windows. The first run of this
+V1.M2.EN.2) cover exactly the same area both ways, but overlapping cuts are
+split into polygons differently: 1,698 against 1,689, 761 against 763 and
+632 against 634. An unsplit flat run of the same square (287 s) gives 1,687,
+761 and 632, so deep and flat mode split them differently already, and the
+windows differ from the flat run at one place alone, where two pairs of
+overlapping cuts lie 15 to 80 nm west of the window line at x = 80 um. In
+all three runs the area of every rule is the same. The first run of this
 test also found that the merge dropped a marker that a rule reports twice
 in one window (V1.AUX.1 lists a cut once for M1 and once for M2), so the
 merge now drops repeats between windows only.
@@ -181,7 +183,7 @@ Not checked
 -----------
 
 The top's V1 section was not run unsplit, so its windowed result has no
-reference. A layout with overlapping cuts from different cells can give a
-different count of V1.AUX.1, V1.M2.AUX.2 or V1.M2.EN.2 markers than a deep
-run over the same area. The other 16 sections were not rerun, and
+reference. Where cuts overlap, V1.AUX.1, V1.M2.AUX.2 and V1.M2.EN.2 can
+count the same area as a different number of markers than an unsplit run.
+Neither level has a marker of those rules. The other 16 sections were not rerun, and
 ``make top-drc-full`` as a whole was not run here.
