@@ -1,11 +1,6 @@
 # Port timing of a routed level for its Liberty check
 
 set_thread_count $::env(NUM_CORES)
-
-# timer settings of the layout tool
-if {[file exists tools/timer.tcl]} {
-  source tools/timer.tcl
-}
 set corner $::env(CHECK_CORNER)
 set output $::env(CHECK_OUTPUT)
 set load $::env(CHECK_LOAD)
