@@ -78,3 +78,13 @@ release_1_4,sde_slice,sign-off (release),15.3,0.0,11.0,0,0,7681,44307
 release_1_4,sde_top,sign-off (release),11.2,0.0,7.5,0,0,6122,27916
 drc_full_v1_windows,sde_slice,whole-layout DRC V1 by windows,,,,,4,,
 drc_full_v1_windows,sde_top,whole-layout DRC V1 by windows,,,,,24,,
+hold_padding_tree_missed_only,sde_top,clock tree,-6.2,-6.6,-36.8,,,,
+hold_padding_no_port_tightening,sde_top,global route,,,,2732,,,
+hold_padding_tightening_restored,sde_top,flat timing,14.5,0.0,7.5,0,0,,
+hold_padding_scan_out_budget,sde_top,flat timing,-14.4,,6.5,0,0,,
+hold_padding_station_all_levels,sde_top,global route,,,,33,,,
+hold_padding_rst_n_buffer,sde_top,flat timing,-18.3,,-11.3,0,0,,
+hold_padding_link_hold_budget,sde_top,flat timing,7.1,0.0,8.5,0,0,,
+release_1_4_1,sde_top,flat timing,17.0,0.0,7.4,0,0,,
+release_1_4_1,sde_slice,sign-off (whole),15.3,0.0,11.0,0,0,7680,44307
+release_1_4_1,sde_top,sign-off (whole),16.5,0.0,7.4,0,0,5920,27916
