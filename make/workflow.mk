@@ -68,8 +68,10 @@ ci-netlist: ci-layout
 	$(MAKE) scan-shift scan-shift-selftest
 	$(MAKE) reset-xcheck reset-xcheck-selftest
 
-# The ECO stage on the top that CI routed, with the test edit file, and its refusals
-ci-eco: ci-top-layout
+# The ECO stage on the top that CI routed, with the test edit file, and its refusals.
+# It follows the netlist checks, because two sub-makes that check the top's stage
+# stamps at once race on the stamps' temporary files.
+ci-eco: ci-top-layout ci-netlist
 	$(MAKE) eco-layout eco-compare eco-compare-check eco-layout-check ECO=tests/eco_stage/spares_only.tcl
 
 ci: ci-checks ci-function ci-layout ci-netlist ci-eco latency

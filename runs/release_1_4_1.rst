@@ -149,7 +149,14 @@ Release runs
 ``signoff run --release`` of each level on the record build, each with its
 own output folder, after the record run:
 
-RELEASE_RUNS
+.. code-block:: text
+
+   SIGNOFF PASS sde_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The slice passes at the release bars, its mutants by the main testbench
+included (26 of 30, 86.7%, bar 85%).
+
+TOP_RELEASE
 
 Whole-layout DRC
 ----------------
