@@ -71,7 +71,9 @@ def read_plan(path):
 
 def run_window(deck, gds, folder, window):
     name, clip, _ = window
-    report = os.path.join(folder, f"{name}.lyrdb")
+    # KLayout takes a relative report path from the layout's own folder, which
+    # differs from the working folder where the build folder is a link.
+    report = os.path.abspath(os.path.join(folder, f"{name}.lyrdb"))
     command = ["klayout", "-b", "-r", deck, "-rd", f"in_gds={gds}", "-rd", f"report_file={report}.new"]
     for key, value in zip(["left", "bottom", "right", "top"], clip):
         command += ["-rd", f"window_{key}={value:.4f}"]
