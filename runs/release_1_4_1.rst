@@ -156,7 +156,22 @@ own output folder, after the record run:
 The slice passes at the release bars, its mutants by the main testbench
 included (26 of 30, 86.7%, bar 85%).
 
-TOP_RELEASE
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 1084 s
+           fail drop/VDD: 2.2566 % (at most 1.5), 15.8 mV at u_slice_ne (246.708, 239.279) [open: tool: ...]
+           fail drop/VSS: 1.5611 % (at most 1.5), 10.9 mV at u_slice_nw (78.894, 239.583) [open: tool: ...]
+   ERROR drc          2 of 3 items passed, 1554 s
+           error run: klayout exited with -9: no output; see .../release_top/drc/window205.log
+   SIGNOFF FAIL sde_top (not signed off): 28 passed; failed: ir, drc; not applicable: frozen, antenna, rebuilt, faults
+
+The top fails at the release bars on the two drop ``tool:`` items, which
+cannot stay open at a release, as in release 1.4. Its drc check did not
+run to its end: one of its KLayout windows was killed by the kill of every
+KLayout process that stopped the windowed V1 run (below), so the release
+run's drc is unjudged. The record's whole run of the same layout passed
+drc (311 windows). The top's release run was not repeated before the
+release.
 
 Whole-layout DRC
 ----------------
@@ -173,7 +188,12 @@ spine's two synchronisers). Sign-off lists V1.S.4 among the rules that the kit's
 break and counts them without judging. The kit has no other flop with an
 asynchronous reset, so another cell would only move them.
 
-TOP_V1
+On this release's top, the windowed V1 run failed in every window, because
+the script handed KLayout a relative report path that KLayout took from the
+layout's folder behind the build link (fixed in commit d5577d3). It was
+stopped after 131 of 399 windows and was not run again before the release,
+so the top's V1 section on release 1.4.1's layout is not finished. Its
+changes from release 1.4's layout are hold cells and their wires.
 
 The slice's layout is release 1.4's, so its 17 sections stand as recorded in
 ``runs/release_1_4.rst``. The top's other 16 sections were not rerun on this
@@ -187,3 +207,6 @@ What failed or went unchecked
 * ``make handoff`` of the record run, fixed after it as above.
 * The top's V1 section on this release's GDS, and its other sections, as
   stated above.
+* While the windowed V1 run was stopped, a kill of every KLayout process also
+  ended some of the DRC windows of the top's release run in progress
+  (15:20); see that run's verdict above.

@@ -88,3 +88,5 @@ hold_padding_link_hold_budget,sde_top,flat timing,7.1,0.0,8.5,0,0,,
 release_1_4_1,sde_top,flat timing,17.0,0.0,7.4,0,0,,
 release_1_4_1,sde_slice,sign-off (whole),15.3,0.0,11.0,0,0,7680,44307
 release_1_4_1,sde_top,sign-off (whole),16.5,0.0,7.4,0,0,5920,27916
+release_1_4_1,sde_slice,sign-off (release),15.3,0.0,11.0,0,0,7680,44307
+release_1_4_1,sde_top,sign-off (release),16.5,0.0,7.4,0,,5920,27916

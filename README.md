@@ -154,11 +154,12 @@ CI run of commit c38b396, the top's with an unknown read in the RTL (past the
 end of the trackers' busy flags, which APB cannot reach) taken as any value
 (`runs/top_equiv.rst`).
 
-CI (`.ci/run`, `make -j 4 ci`) passed in 815 s on a clean checkout of
-commit f9af315 with an empty HOME, beside the top's release run, and in 930 s
-on c38b396 beside the release's `make signoff`. Its flow is that of release
-1.4 (commit 21e185a); later commits change records, documents and the
-pending list only.
+CI (`.ci/run`, `make -j 4 ci`) passed in 855 s on a clean checkout of commit
+1b58ad6 with an empty HOME, beside the top's release run. A run of e94838f
+before it failed when two sub-makes checked the top's stage stamps at once,
+and the ECO stage now follows the netlist checks. Its flow is that of release
+1.4.1 (commit 0bbbca5); later commits change the Liberty check's timer
+settings, the whole-layout DRC's windows, CI's order, records and documents.
 
 ## Open items
 
