@@ -147,7 +147,7 @@ the rest on the open extractor's files), ``budgets`` is ``make port-budgets``.
      - Change
      - Result
    * - Tree stage pads only missed ends
-     - ``-hold_missed_only`` at every top stage, slice layout and views
+     - the repair option of ``tools/repair.tcl`` at every top stage, slice layout and views
        with joint input timing off (9730345 before its last edit)
      - 757 ends up to 36.8 ps short after the tree stage, rows packed at
        the north station strip; routed top -1,585 ps setup. Failed.

@@ -67,10 +67,11 @@ constraints tighten every port's hold by 5% of the slow mean latency (12.1 ps)
 in the layout's runs for this, and keep the plain budget in sign-off and flat
 timing.
 
-``set_signoff_aim`` was tried on the twiddle end of release 1.4's slice with
+The layout tool's own setting that aims its timing at a sign-off was tried on
+the twiddle end of release 1.4's slice with
 sign-off's parasitics: with its defaults the end read -58.2 ps against
 sign-off's +34.7 ps, because it adds crosstalk that sign-off does not time.
-With ``-coupling 1`` it read +33.5 ps there, but the other worst ends read 7
+With its crosstalk part turned off it read +33.5 ps there, but the other worst ends read 7
 to 25 ps better than sign-off. It is not used. Turning the joint input timing
 off inside the layout's stages changed the slice's layout, and the top's
 clock tree then missed its targets in three runs (``runs/hold_padding.rst``),
