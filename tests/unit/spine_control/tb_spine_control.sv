@@ -287,6 +287,21 @@ module tb_spine_control;
     return copy;
   endfunction
 
+  function automatic string bundle_text(input bundle_t bundle);
+    return $sformatf("floor %012h P %016h %016h shift %0d", bundle.floor, bundle.p[0], bundle.p[1], bundle.shift);
+  endfunction
+
+  // Count the bundles that the core takes
+  int   bundles_taken = 0;
+  logic gen_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (cur_gen !== gen_seen) begin
+      bundles_taken++;
+    end
+    gen_seen <= cur_gen;
+  end
+
   // blocks as the slices see them
   typedef struct {
     int      tag;
@@ -569,6 +584,32 @@ module tb_spine_control;
     check(waits == 0, $sformatf("%s: %0d wait states", what, waits));
   endtask
 
+  // Write with the setup phase from the edge just passed. psel stays high, so
+  // the caller either starts the next transfer at once or drops it.
+  task automatic apb_write_from_edge(input logic [11:0] address, input logic [31:0] wdata,
+                                     output logic error, output int waits);
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= 1'b1;
+    apb_paddr <= address;
+    apb_pwdata <= wdata;
+    @(posedge pclk);
+    apb_penable <= 1'b1;
+    waits = 0;
+    forever begin
+      @(posedge pclk);
+      if (apb_pready) begin
+        break;
+      end
+      waits++;
+      if (waits > 20000) begin
+        check(1'b0, $sformatf("APB write to %03h never ends", address));
+        break;
+      end
+    end
+    error = apb_pslverr;
+  endtask
+
   task automatic wait_status(input int bit_index, input bit value, input string what);
     logic [31:0] status;
     int          polls;
@@ -610,6 +651,18 @@ module tb_spine_control;
   task automatic commit_and_wait(input string what);
     apb_write(REG_CTRL, 32'h1, 1'b0);
     wait_status(ST_BUSY, 1'b0, what);
+  endtask
+
+  // Wait until the core has taken count bundles in all, and for its copy to settle
+  task automatic wait_bundles(input int count, input string what);
+    int cycles;
+    cycles = 0;
+    while (bundles_taken < count && cycles < 20000) begin
+      @(posedge clk);
+      cycles++;
+    end
+    check(bundles_taken >= count, $sformatf("%s: not taken after %0d cycles", what, cycles));
+    repeat (2) @(posedge clk);
   endtask
 
   // Send one block, and give it up at a core reset, which loses it
@@ -1110,9 +1163,8 @@ module tb_spine_control;
     wait_idle();
     check(started.size() == 4, "traffic lost across the APB reset");
     check(cur_gen != gen_before || core_copy(cur_gen) != kept, "default bundle not sent after the APB reset");
-    check(cfg_p[cur_gen] == '0 && cfg_shift[cur_gen] == '0 && cfg_floor[cur_gen][47:32] == '0
-          && (cfg_floor[cur_gen][31:0] == '0 || cfg_floor[cur_gen][31:0] == 32'hCAFE_F00D),
-          "bundle after the APB reset is neither the default nor the default with the first write");
+    check(core_copy(cur_gen) == '0,
+          $sformatf("bundle after the APB reset is not the default: %s", bundle_text(core_copy(cur_gen))));
     process_cycles = 3000;
   endtask
 
@@ -1149,6 +1201,112 @@ module tb_spine_control;
     apb_expect(REG_TRK_DATA_LO, word[31:0], "TRK_READ of 301 after the abandoned clear of 300");
     check(tracker_words[301] == word, "the abandoned clear reached region 301");
     wait_status(ST_VALID, 1'b1, "settings after the APB reset");
+  endtask
+
+  task automatic test_apb_reset_first_write(input bit early_commit);
+    bundle_t     first;
+    bundle_t     second;
+    bundle_t     written;
+    bundle_t     after_reset;
+    bundle_t     committed;
+    logic [31:0] status;
+    logic        error;
+    int          waits;
+    int          tag;
+    int          taken_before;
+    int          polls;
+    logic        gen_first;
+    if (early_commit) begin
+      $display("[%0d] COMMIT in the first cycles after presetn rises", cycle);
+    end else begin
+      $display("[%0d] writes in the first cycles after presetn rises", cycle);
+    end
+
+    // hold two programmed bundles, a block of the older one in flight
+    first = make_bundle(early_commit ? 12 : 10);
+    second = make_bundle(early_commit ? 13 : 11);
+    program_bundle(first);
+    commit_and_wait("bundle A before the APB reset");
+    gen_first = cur_gen;
+    send_block(1400 + int'(early_commit), BLOCK_BEATS, tag);
+    program_bundle(second);
+    commit_and_wait("bundle B before the APB reset");
+    check(core_copy(gen_first) == first && core_copy(!gen_first) == second,
+          "core does not hold bundles A and B before the APB reset");
+
+    // pulse presetn for three cycles
+    @(posedge pclk);
+    presetn <= 1'b0;
+    repeat (3) @(posedge pclk);
+    taken_before = bundles_taken;
+
+    // write P_X01 from the edge at which presetn rises
+    presetn <= 1'b1;
+    apb_write_from_edge(REG_P_X01, 32'h0300_0200, error, waits);
+    check(!error && waits > 0, $sformatf("P_X01 write after presetn: pslverr %0b, %0d waits", error, waits));
+    written = '0;
+    written.p[0][0] = 16'h0200;
+    written.p[0][1] = 16'h0300;
+
+    // follow it at once with P_Z23, or with a COMMIT
+    if (early_commit) begin
+      apb_write_from_edge(REG_CTRL, 32'h1, error, waits);
+      check(!error && waits == 0, $sformatf("COMMIT after presetn: pslverr %0b, %0d waits", error, waits));
+      check(bundles_taken == taken_before, "default bundle taken before the COMMIT write ended");
+    end else begin
+      apb_write_from_edge(REG_P_Z23, 32'hFF00_FE00, error, waits);
+      check(!error && waits == 0, $sformatf("P_Z23 write after presetn: pslverr %0b, %0d waits", error, waits));
+      written.p[1][2] = 16'hFE00;
+      written.p[1][3] = 16'hFF00;
+    end
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+
+    // take the default bundle and, after it, the COMMIT's
+    if (early_commit) begin
+      fork
+        begin
+          wait_bundles(taken_before + 1, "default bundle after presetn");
+          after_reset = core_copy(cur_gen);
+          wait_bundles(taken_before + 2, "COMMIT bundle after the default one");
+          committed = core_copy(cur_gen);
+        end
+        begin
+          polls = 0;
+          do begin
+            apb_read(REG_STATUS, status, 1'b0);
+            polls++;
+            if (!status[ST_BUSY]) begin
+              check(bundles_taken >= taken_before + 2,
+                    $sformatf("STATUS.COMMIT_BUSY read 0 when %0d of the 2 bundles had been taken",
+                              bundles_taken - taken_before));
+            end
+          end while (status[ST_BUSY] && polls < 2000);
+          check(!status[ST_BUSY], "STATUS.COMMIT_BUSY stayed 1");
+        end
+      join
+    end else begin
+      wait_bundles(taken_before + 1, "default bundle after presetn");
+      after_reset = core_copy(cur_gen);
+    end
+    $display("[%0d] bundle taken after presetn: %s", cycle, bundle_text(after_reset));
+    check(after_reset == '0,
+          $sformatf("bundle taken after presetn is not the default: %s", bundle_text(after_reset)));
+    wait_status(ST_GEN, cur_gen, "STATUS.GENERATION after the default bundle");
+    apb_expect(REG_P_X01, 32'h0300_0200, "P_X01 written after presetn");
+
+    // send the writes with a COMMIT of their own
+    if (!early_commit) begin
+      apb_expect(REG_P_Z23, 32'hFF00_FE00, "P_Z23 written after presetn");
+      commit_and_wait("COMMIT of the writes after presetn");
+      check(bundles_taken == taken_before + 2,
+            $sformatf("%0d bundles taken after presetn, expected 2", bundles_taken - taken_before));
+      committed = core_copy(cur_gen);
+    end
+    $display("[%0d] bundle of the COMMIT after presetn: %s", cycle, bundle_text(committed));
+    check(committed == written,
+          $sformatf("COMMIT after presetn sent %s, expected %s", bundle_text(committed), bundle_text(written)));
+    wait_idle();
   endtask
 
   task automatic test_both_resets();
@@ -1215,6 +1373,8 @@ module tb_spine_control;
     test_core_reset_tracker();
     test_apb_reset();
     test_apb_reset_tracker();
+    test_apb_reset_first_write(1'b0);
+    test_apb_reset_first_write(1'b1);
     test_both_resets();
     test_frame_bus();
     check(trk_starts > 0, "no tracker request reached the core");
