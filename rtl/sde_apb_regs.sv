@@ -111,6 +111,8 @@ module sde_apb_regs
   logic commit_write;
   logic commit_pending;
   logic auto_pending;
+  logic defaults_pending;
+  logic commit_start;
   logic sending_commit;
   logic commit_busy;
   logic trk_ready;
@@ -280,12 +282,14 @@ module sde_apb_regs
 
   // Copy the bundle and the tracker request without reset. The core reads
   // them only while their request is high, and a reset must not change them
-  // under a request that the core may still be taking.
+  // under a request that the core may still be taking. The first send after
+  // an APB reset carries the defaults, because writes can complete before it
+  // starts.
   always_ff @(posedge regs_clk) begin
     if (send_start) begin
-      bundle_floor <= shadow_floor;
-      bundle_p <= shadow_p;
-      bundle_shift <= shadow_shift;
+      bundle_floor <= defaults_pending ? '0 : shadow_floor;
+      bundle_p <= defaults_pending ? '0 : shadow_p;
+      bundle_shift <= defaults_pending ? '0 : shadow_shift;
     end
     if (trk_launch) begin
       trk_clear <= apb_paddr == ADDR_TRK_CLEAR;
@@ -303,29 +307,33 @@ module sde_apb_regs
   end
 
   // settings handshake
+  // A COMMIT written before the default send stays pending behind it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       commit_pending <= 1'b0;
       auto_pending <= 1'b1;
+      defaults_pending <= 1'b1;
       sending_commit <= 1'b0;
     end else begin
       if (commit_write) begin
         commit_pending <= 1'b1;
-      end else if (send_start) begin
+      end else if (commit_start) begin
         commit_pending <= 1'b0;
       end
       if (send_start) begin
         auto_pending <= 1'b0;
+        defaults_pending <= 1'b0;
       end else if (reset_ended) begin
         auto_pending <= 1'b1;
       end
       if (send_start) begin
-        sending_commit <= commit_pending;
+        sending_commit <= commit_start;
       end
     end
   end
 
   assign send_start = settings_ready && (commit_pending || auto_pending) && !core_reset;
+  assign commit_start = send_start && commit_pending && !defaults_pending;
   assign commit_busy = commit_pending || (sending_commit && !settings_ready);
 
   // The settings and clear sources need no done pulse.
