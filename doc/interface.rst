@@ -144,11 +144,13 @@ any order, the same region twice in a row included.
 
 ``s_axis_tready`` is low while the core is in reset, while the tracker's
 clearing pass runs after a core reset, while the core holds no valid settings
-bundle, and at a block's first beat while no slice has a credit or while an
-earlier block of the same region is in flight. The first beat of every block
-is judged while it waits in the port register, so ``s_axis_tready`` is low for
-about three cycles after each last beat even when a slice is free. Within a
-block nothing stalls the stream.
+bundle, and, for a region below 6,144, at a block's first beat while no slice
+has a credit or while an earlier block of the same region is in flight. The
+first beat of a block waits at the port, with ``s_axis_tready`` low, until it
+has been judged, so ``s_axis_tready`` is low for about three cycles after each
+last beat even when a slice is free. Only while no block is in flight and a
+slice has a credit is a first beat taken without waiting. Within a block
+nothing stalls the stream.
 
 .. list-table:: Outcome of a malformed block
    :header-rows: 1
@@ -156,8 +158,9 @@ block nothing stalls the stream.
    * - Block
      - Outcome
    * - region 6,144 or more
-     - consumed to its last beat with ``tready`` high and dropped; no slice is
-       used; ``ERRORS.REGION_RANGE`` is set
+     - taken without waiting for a credit, consumed to its last beat with
+       ``tready`` high and dropped. No slice is used, and only
+       ``ERRORS.REGION_RANGE`` is set, whatever its length.
    * - fewer than 1,024 beats
      - the slice discards the set and returns its credit; no record;
        ``ERRORS.SHORT_BLOCK`` is set
@@ -235,7 +238,8 @@ reads zero.
      - RO
      - 0
      - bit 0 SETTINGS_VALID, bit 1 COMMIT_BUSY, bit 2 CORE_RESET, bit 3
-       CLEARING, bit 4 GENERATION, bits 11:8 SLICE_BUSY (slice 0 in bit 8)
+       CLEARING, bit 4 GENERATION, bits 11:8 SLICE_BUSY, bit 8 + s set while
+       slice s holds a full set that its pipes have not finished reading
    * - 0x00C
      - ERRORS
      - RO
@@ -288,7 +292,7 @@ reads zero.
      - WO
      - 
      - bits 12:0 region. A write sets the region's word to zero and waits
-       until it is written.
+       until it is written. Reads return zero.
    * - 0x048
      - TRK_DATA_LO
      - RO
@@ -304,11 +308,17 @@ Settings
   FLOOR, SHIFT and the four P registers are shadow registers. A write to CTRL
   with COMMIT set copies them into one bundle and sends it to the core.
   STATUS.COMMIT_BUSY is 1 from that write until the core has acknowledged the
-  bundle. A COMMIT written while one is busy is taken after it, with the
-  shadow registers' contents at that time. Blocks whose first beat enters
-  after the acknowledgement use the new bundle, and blocks in flight finish
-  with the old one. STATUS.GENERATION is the generation of the last bundle
-  acknowledged.
+  bundle. A COMMIT written while one is busy is sent once the busy one has
+  been acknowledged, with the shadow registers' contents at that moment, and
+  further COMMITs written meanwhile merge into it. A COMMIT written while the
+  core is in reset is sent with the resend after the reset, and COMMIT_BUSY
+  stays 1 until it is acknowledged. Blocks whose first beat enters after the
+  acknowledgement use the new bundle, and blocks in flight finish with the old
+  one. STATUS.GENERATION is the generation of the last bundle acknowledged. A
+  core reset sets it to 0, so the first bundle acknowledged after the reset is
+  generation 1. That bundle is normally the resend. A bundle whose handshake
+  the reset interrupted can be acknowledged first, as generation 1, and the
+  resend then follows as generation 0.
 
 Tracker access
   A write to TRK_READ or TRK_CLEAR with a region of 6,144 or more ends at once
@@ -389,7 +399,10 @@ Resets
        settings-valid flag clear, and the error flags clear. APB keeps
        answering: a write or read of TRK_READ or TRK_CLEAR ends with
        ``pslverr``, and one that was waiting on the core ends with
-       ``pslverr``. STATUS.CORE_RESET is 1.
+       ``pslverr`` unless the core's answer reached the APB side before the
+       reset did, a few pclk cycles after ``rst_n`` falls. It then ends
+       normally, and a TRK_READ leaves the word read before the reset in the
+       snapshot. STATUS.CORE_RESET is 1.
    * - ``rst_n`` rises
      - The tracker writes zero to every word (2,048 cycles). The APB side sends
        the whole settings bundle from its shadow registers again. Once that

@@ -35,7 +35,9 @@ more margin on the frame rate.
 
 The sizing parameter is ``sde_pkg::PIPES_PER_SLICE``, planned 2 and allowed 1
 or 2. With one pipe a slice needs 49,152 cycles a block and the real-time
-pixel count halves. The slice is instantiated without parameter overrides.
+pixel count halves, so the sustained workload must then show at most 54,066
+cycles per region block in each slice. The slice is instantiated without
+parameter overrides.
 
 Data flow
 ---------
@@ -43,8 +45,9 @@ Data flow
 1. The ingest stations at the west edge take 128-bit AXI4-Stream beats. One
    beat is one pixel's four angles at one frame, and a block is 1,024 beats,
    pixel by pixel (beat b holds pixel b / 256 at frame b mod 256).
-2. The dispatcher sends each whole block to the next slice, in the order 0 to
-   3, that holds a credit, and stamps it with the current settings generation.
+2. The dispatcher sends each whole block to the next slice after the one last
+   used, in the order 0, 1, 2, 3, 0, that holds a credit, and stamps it with
+   the current settings generation.
 3. The slice's loader writes the four angles of a beat into four banks of the
    fill set. Bank k of a set holds pixel k / 4 and angle k mod 4, one 32-bit
    word a frame.
@@ -184,9 +187,10 @@ Output backpressure
 
 Malformed blocks
   Every block ends at the beat with ``s_axis_tlast``. A block whose region
-  (``s_axis_tuser[12:0]`` of its first beat) is 6,144 or more is consumed to
-  its last beat and dropped, without a credit, and sets ``REGION_RANGE``. A
-  block of fewer than 1,024 beats sets ``SHORT_BLOCK``, one of more sets
+  (``s_axis_tuser[12:0]`` of its first beat) is 6,144 or more is taken without
+  waiting for a credit, consumed to its last beat and dropped. It sets only
+  ``REGION_RANGE``, whatever its length. A block of a lower region with fewer
+  than 1,024 beats sets ``SHORT_BLOCK``, and one with more sets
   ``LONG_BLOCK``. Both are sent to the slice, whose loader discards the set and
   returns its credit, so such a block gives no record and does not touch the
   tracker.
@@ -357,15 +361,17 @@ Each level releases each domain's reset through its own ``sde_reset_sync``:
 the reset asserts at once and ends two edges after the pin rises. In the spine
 the synchronised core reset passes through one register for each unit, so the
 spine's units leave reset three edges after ``rst_n`` rises, and the slices
-after two. The flops of ``s_axis_tready`` and ``m_axis_tvalid`` take the
-synchroniser's output directly and fall at the first edge of a core reset. Every other
-flop has a synchronous reset, because no ASAP7 scan flop has an asynchronous
-one. Every clock gate that drives flops has its domain's synchronised reset in
-its enable, so gated flops see the reset. The bank gates are the exception,
+after two. The ingest alone takes a second register copy and leaves reset four
+edges after ``rst_n`` rises. The stream ports take the core reset from these
+register copies, so ``s_axis_tready`` and ``m_axis_tvalid`` are low from the
+second ``clk`` edge at which ``rst_n`` is low. Flops that are reset take a
+synchronous reset, because no ASAP7 scan flop has an asynchronous one. Every
+clock gate that drives flops has its domain's synchronised reset in its
+enable, so gated flops see the reset. The bank gates are the exception,
 because a bank holds no state that the slice reads before writing it. In
-``test_mode`` the synchronisers are bypassed.
-``s_axis_tready``, ``ld_free``, ``m_axis_tvalid`` and ``apb_pready`` come from
-flops held low until their domain's internal reset has ended.
+``test_mode`` the synchronisers are bypassed. ``s_axis_tready``, ``ld_free``,
+``m_axis_tvalid`` and ``apb_pready`` come from flops held low until their
+domain's internal reset has ended.
 
 Clock gates sit on each pipe, the loader's write path, each of the slice's 32
 banks, the spine's solver and tracker stages and the APB register file, with
