@@ -414,7 +414,9 @@ Resets
        with its current bundle. A handshake in progress is abandoned.
    * - ``presetn`` rises
      - The APB side sends the default bundle, which the core takes as a new
-       generation under the usual rule.
+       generation under the usual rule. Registers written before it is sent
+       keep their values but do not reach it, and a COMMIT written meanwhile
+       is sent after it.
    * - Both
      - As a core reset, then the default bundle is sent.
 
