@@ -99,3 +99,25 @@ script (runs/speed_grade.rst). No pipeline, stage boundary or cycle count
 moved, so the latency of 15 cycles, the three cycles of the frame bus and
 the 24,616 cycles of a region block per slice are release 1.3's. The die
 areas are unchanged.
+
+Release 1.4.2
+-------------
+
+One change went in after the freeze of release 1.3, with its failing test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reason
+     - Change
+   * - The spine control test's APB reset cases (commit 37b9adb): a write
+       completed in the first pclk cycles after ``presetn`` rose reached the
+       bundle sent after the reset, which the interface guide, section
+       Resets, defines as the defaults. Five checks failed in two and four
+       states.
+     - ``sde_apb_regs`` sends the defaults with the first bundle after an
+       APB reset, and a COMMIT written before that send stays pending and
+       follows it (commit 55e2e65). The locked top testbench passes all 16
+       runs unchanged.
+
+No pipeline, stage boundary or cycle count moved.
