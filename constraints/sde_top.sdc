@@ -132,14 +132,26 @@ set_false_path -hold -from [get_ports presetn]
 
 # The settings bundle and the tracker request cross into the core by a
 # four-phase handshake whose data is held while the request is synchronised on
-# clk. Bound this crossing to one core period, so that the data settles before
-# the synchronised request lets the core take it, and drop hold.
-set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] $core_period
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# clk. The tracker snapshot and the status cross back under the same
+# handshake, and their data stays unchanged until the acknowledge has passed
+# two pclk edges in the APB synchroniser. In shift mode both clocks come from
+# one 200 MHz waveform, and the last scan chain passes between them through
+# two lockup latches into scan inputs, so there the bounds below cover only
+# the registers' data inputs and the lockup hops are timed as synchronous
+# paths.
+set core_crossing [list -to [get_clocks clk]]
+set apb_crossing [list -to [get_clocks pclk]]
+if {$sde_mode eq "shift"} {
+  set core_crossing [list -to [get_pins -of_objects [all_registers -clock clk] -filter "name == D"]]
+  set apb_crossing [list -to [get_pins -of_objects [all_registers -clock pclk] -filter "name == D"]]
+}
 
-# The tracker snapshot and the status cross back under the same handshake, and
-# the data stays unchanged until the acknowledge has passed two pclk edges in
-# the APB synchroniser. Bound this crossing to one APB period, which is still
-# shorter than those two edges, and drop hold.
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] $apb_period
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+# Bound the data into the core to one core period, so that it settles before
+# the synchronised request lets the core take it, and drop hold.
+set_max_delay -ignore_clock_latency -from [get_clocks pclk] {*}$core_crossing $core_period
+set_false_path -hold -from [get_clocks pclk] {*}$core_crossing
+
+# Bound the data back to one APB period, which is still shorter than the two
+# pclk edges of the acknowledge, and drop hold.
+set_max_delay -ignore_clock_latency -from [get_clocks clk] {*}$apb_crossing $apb_period
+set_false_path -hold -from [get_clocks clk] {*}$apb_crossing
