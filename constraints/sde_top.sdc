@@ -49,9 +49,11 @@ set_timing_derate -cell_delay -late 1.05
 set_timing_derate -net_delay -early 0.95
 set_timing_derate -net_delay -late 1.05
 
-# The trackers have a typical view only, and the slice view rests on its
-# banks' typical views, so both take 10%.
-set typical_views [get_lib_cells {*/fakeram7_2048x39 */sde_slice}]
+# The trackers have a typical view only, so they take 10%. The slice view
+# keeps the 5% of every other cell, because its arcs run only through the
+# slice's clock tree, port registers and buffers, whose views are the kit's
+# slow and fast ones.
+set typical_views [get_lib_cells */fakeram7_2048x39]
 set_timing_derate -cell_delay -early 0.90 $typical_views
 set_timing_derate -cell_delay -late 1.10 $typical_views
 
