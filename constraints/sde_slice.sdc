@@ -90,7 +90,7 @@ if {$mode eq "flow"} {
   set_input_delay {*}$outside -max [expr {0.6 * $period}] $test_ports
   set_input_delay {*}$outside -min 0 $test_ports
   # scan_en and test_mode are static in functional use and shift at 200 MHz, so their paths
-  # get seven core periods (4,998 ps) for setup and keep the hold check of the same edge.
+  # get seven core periods (4,662 ps) for setup and keep the hold check of the same edge.
   set_multicycle_path 7 -setup -from $test_ports
   set_multicycle_path 6 -hold -from $test_ports
 }
