@@ -16,8 +16,8 @@ define extract_rc
 	@mv $@.new $@
 endef
 
-$(SLICE_RC_SPEF): $(BUILD)/sde_slice/6_final.odb scripts/extract_rc.tcl
+$(SLICE_RC_SPEF): $(BUILD)/sde_slice/6_final.odb scripts/extract_rc.tcl scripts/via_resistance.tcl
 	$(call extract_rc,$(BUILD)/sde_slice/6_final.def,$(foreach macro,fakeram7_256x32 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef))
 
-$(TOP_RC_SPEF): $(BUILD)/sde_top/6_final.odb $(BUILD)/sde_slice/views/sde_slice.lef scripts/extract_rc.tcl
+$(TOP_RC_SPEF): $(BUILD)/sde_top/6_final.odb $(BUILD)/sde_slice/views/sde_slice.lef scripts/extract_rc.tcl scripts/via_resistance.tcl
 	$(call extract_rc,$(BUILD)/sde_top/6_final.def,$(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(BUILD)/sde_slice/views/sde_slice.lef)

@@ -15,14 +15,14 @@ $(addprefix $(HANDOFF_TOP)/6_final.,v spef sdc): $(HANDOFF_TOP)/6_final.odb ;
 
 # The views of both levels follow the content of their scripts, as the stages do.
 $(HANDOFF_SLICE)/stamps/handoff: FORCE
-	$(call stamp,scripts/corner_spef.tcl scripts/mode_sdc.tcl $(SLICE_COMMON) constraints/sde_slice.sdc,$(PNR_VERSION) $(STD_LIB_FILES) $(LAYOUT_DONT_USE))
+	$(call stamp,scripts/corner_spef.tcl scripts/via_resistance.tcl scripts/mode_sdc.tcl $(SLICE_COMMON) constraints/sde_slice.sdc,$(PNR_VERSION) $(STD_LIB_FILES) $(LAYOUT_DONT_USE))
 
 $(HANDOFF_TOP)/stamps/handoff: FORCE
-	$(call stamp,scripts/corner_spef.tcl scripts/mode_sdc.tcl flow/sde_top/abstract.tcl flow/sde_top/views.tcl flow/sde_top/setup.tcl \
+	$(call stamp,scripts/corner_spef.tcl scripts/via_resistance.tcl scripts/mode_sdc.tcl tools/timer.tcl flow/sde_top/abstract.tcl flow/sde_top/views.tcl flow/sde_top/setup.tcl \
 	  scripts/abstract_pins.py $(TOP_COMMON) constraints/sde_top.sdc,$(PNR_VERSION) $(HANDOFF_CORNERS) $(LAYOUT_DONT_USE) $(subst ',,$(TOP_PIN_EDGES)))
 
 $(HANDOFF_TOP)/stamps/liberty_check: FORCE
-	$(call stamp,scripts/liberty_check.tcl,$(PNR_VERSION) $(LIBERTY_CHECK_PORTS) $(LIBERTY_CHECK_LOAD))
+	$(call stamp,scripts/liberty_check.tcl tools/timer.tcl,$(PNR_VERSION) $(LIBERTY_CHECK_PORTS) $(LIBERTY_CHECK_LOAD))
 
 # Parasitics of one level's final layout, written once for each corner:
 # $(call corner_spef,LEVEL,DIR)

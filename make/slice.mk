@@ -106,13 +106,13 @@ $(SLICE_DIR)/views/%: export RESULTS_DIR := $(SLICE_DIR)
 $(SLICE_DIR)/views/%: export DONT_USE_CELLS := $(LAYOUT_DONT_USE)
 $(SLICE_DIR)/views/%: export VIEW_STAGE := $(SLICE_VIEW_STAGE)
 
-# The views read the parasitics of the router's extraction, as the top's layout
-# was closed against them. SLICE_VIEW_SPEF names another file.
-SLICE_VIEW_SPEF ?=
+# The views read sign-off's parasitics and time as sign-off does. An empty
+# SLICE_VIEW_SPEF reads the router's extraction of the stage instead.
+SLICE_VIEW_SPEF ?= $(SLICE_RC_SPEF)
 $(SLICE_DIR)/views/%: export VIEW_SPEF := $(SLICE_VIEW_SPEF)
 
 $(SLICE_DIR)/stamps/views: FORCE
-	$(call stamp,flow/$(SLICE)/abstract.tcl flow/$(SLICE)/views.tcl flow/$(SLICE)/setup.tcl scripts/open_pin_edge.py $(SLICE_COMMON) $(SLICE_SDC),$(PNR_VERSION) $(LAYOUT_DONT_USE) $(SLICE_VIEW_STAGE) $(SLICE_VIEW_SPEF))
+	$(call stamp,flow/$(SLICE)/abstract.tcl flow/$(SLICE)/views.tcl flow/$(SLICE)/setup.tcl tools/timer.tcl scripts/open_pin_edge.py $(SLICE_COMMON) $(SLICE_SDC),$(PNR_VERSION) $(LAYOUT_DONT_USE) $(SLICE_VIEW_STAGE) $(SLICE_VIEW_SPEF))
 
 $(SLICE_DIR)/views/$(SLICE).lef: $(SLICE_DIR)/$(SLICE_VIEW_STAGE).odb $(SLICE_DIR)/stamps/views
 	@mkdir -p $(dir $@)

@@ -9,9 +9,13 @@ file mkdir $folder
 puts "spef: reading $::env(SPEF_DB)"
 read_db $::env(SPEF_DB)
 
+# set the via resistances
+source [file join [file dirname [info script]] via_resistance.tcl]
+
 # The kit's extraction rules hold one model, so every corner's file carries
 # the same parasitics. The files are still named by corner, so that a tool
 # reads each corner's timing with its own.
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 foreach corner $::env(SPEF_CORNERS) {
   write_spef $folder/${design}_$corner.spef

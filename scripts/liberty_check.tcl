@@ -1,6 +1,9 @@
 # Port timing of a routed level for its Liberty check
 
 set_thread_count $::env(NUM_CORES)
+
+# time each gate input on its own, as sign-off and the views do
+source tools/timer.tcl
 set corner $::env(CHECK_CORNER)
 set output $::env(CHECK_OUTPUT)
 set load $::env(CHECK_LOAD)

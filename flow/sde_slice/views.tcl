@@ -7,6 +7,9 @@ set stage $::env(VIEW_STAGE)
 read_libraries
 read_db $results/$stage.odb
 
+# time each gate input on its own, as sign-off does
+source tools/timer.tcl
+
 # The view is written in functional mode, so that rst_n reaches only the reset synchroniser
 # and not every flop through the test bypass. It leaves the input drivers out, because a
 # driver would be counted into every arc.

@@ -7,6 +7,9 @@ set stage $::env(VIEW_STAGE)
 read_libraries
 read_db $results/$stage.odb
 
+# time each gate input on its own, as sign-off does
+source tools/timer.tcl
+
 # Read this corner's parasitics ahead of the constraints, so that the port
 # budgets count from the extracted tree, and again after them, so that the
 # output loads that the constraints set are timed with the wires.
