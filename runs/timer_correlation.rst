@@ -75,8 +75,10 @@ With its crosstalk part turned off it read +33.5 ps there, but the other worst e
 to 25 ps better than sign-off. It is not used. Turning the joint input timing
 off inside the layout's stages changed the slice's layout, and the top's
 clock tree then missed its targets in three runs (``runs/hold_padding.rst``),
-so the stages and the slice's views keep the default. Their repairs are
-therefore conservative on the twiddle setup and the group-sum hold.
+so the stages keep the default, and their repairs are therefore conservative
+on the twiddle setup and the group-sum hold. Both levels' timing views read
+``tools/timer.tcl`` and sign-off's parasitics from release 1.4.2 on
+(``runs/release_1_4_2.rst``), which changed no layout of the slice.
 
 Release 1.4
 -----------
