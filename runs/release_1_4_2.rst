@@ -294,7 +294,27 @@ of its whole runs (``runs/timer_correlation/release_1_4_2_table.rst``):
 The hold census tables are ``runs/hold_padding/release_1_4_2_top.rst`` and
 ``runs/hold_padding/release_1_4_2_slice.rst``.
 
-RELEASE_RUNS
+Release runs
+------------
+
+``signoff run --release`` of each level on the record build, each with its
+own output folder, after the record run:
+
+.. code-block:: text
+
+   SIGNOFF PASS sde_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   FAIL  ir           0 of 2 items passed, 1029 s
+           fail drop/VDD: 2.2566 % (at most 1.5), 15.8 mV at u_slice_ne (246.708, 239.279) [open: tool: ...]
+           fail drop/VSS: 1.561 % (at most 1.5), 10.9 mV at u_slice_nw (78.894, 239.583) [open: tool: ...]
+   PASS  drc          3 of 3 items passed, 2228 s
+   SIGNOFF FAIL sde_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+
+The slice passes at the release bars, its mutants by the main testbench
+included (26 of 30, 86.7%, bar 85%; control 20 of 20). The top fails at the
+release bars on the two drop ``tool:`` items alone, which cannot stay open
+at a release, as in releases 1.4 and 1.4.1. Its drc ran to its end and
+passed (311 windows), and its record check passed (16 items against
+``runs/signoff.csv``).
 
 What failed or went unchecked
 -----------------------------

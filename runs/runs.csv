@@ -95,3 +95,5 @@ release_1_4_2_link_hold_29,sde_top,detailed route,2.1,0.0,-100.8,,0,,
 release_1_4_2,sde_top,flat timing,5.2,0.0,6.3,0,0,,
 release_1_4_2,sde_slice,sign-off (whole),15.3,0.0,11.0,0,0,7680,44307
 release_1_4_2,sde_top,sign-off (whole),5.2,0.0,6.3,0,0,5892,27819
+release_1_4_2,sde_slice,sign-off (release),15.3,0.0,11.0,0,0,7680,44307
+release_1_4_2,sde_top,sign-off (release),5.2,0.0,6.3,0,0,5892,27819

@@ -161,7 +161,10 @@ end of the trackers' busy flags, which APB cannot reach) taken as any value
 (`runs/top_equiv.rst`).
 
 CI (`.ci/run`, `make -j 4 ci`) passed in 714 s on a clean checkout of commit
-24fecca with an empty HOME, beside the release's record run. A run of 814b330
+24fecca with an empty HOME, beside the release's record run, and in 815 s on
+b63c379, whose later commits change records alone. The release runs
+(`signoff run --release`, `runs/release_1_4_2.rst`) pass the slice, and fail
+the top on the two drop `tool:` items alone. A run of 814b330
 before it failed at the top's flow gate, whose final flow report reads two
 stream inputs 0.1 and 0.3 ps short (listed as `sde_top_flow_slack` in
 `signoff/pending`, with sign-off's reading of the same ends).
