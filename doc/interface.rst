@@ -416,7 +416,8 @@ Resets
      - The APB side sends the default bundle, which the core takes as a new
        generation under the usual rule. Registers written before it is sent
        keep their values but do not reach it, and a COMMIT written meanwhile
-       is sent after it.
+       is sent once the default bundle has been acknowledged, with the shadow
+       registers' contents at that moment.
    * - Both
      - As a core reset, then the default bundle is sent.
 
