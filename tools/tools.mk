@@ -15,6 +15,10 @@ run_synth = $(SYNTH) $(SYNTH_SCRIPT) > $(1) 2>&1
 # one layout stage: $(call run_pnr,SCRIPT,LOG); the scripts pin their own thread count too
 run_pnr = $(PNR) -no_init -no_splash -threads $(NUM_CORES) -log $(2) -exit $(1) > /dev/null
 
+# The layout tool writes a block's timing view with its early arcs in the timing groups
+# that have an sdf_cond, and says so in the view's header in these words.
+VIEW_EARLY_NOTE := Early times stand in the groups with an sdf_cond.
+
 # simulation: $(call sim_verilate,OPTIONS) builds a two-state binary from the simulator's
 # Verilator-style options, and $(call sim_four_state,FILE_LIST,TOP,SEED,PLUSARGS) compiles
 # and runs a bench in four states, ending with 1 on an error or a failed assertion
