@@ -26,7 +26,7 @@ $(SLICE_DIR)/%: export NETLIST := $(SLICE_NETLIST)
 $(SLICE_DIR)/%: export REPORTS_DIR := $(SLICE_DIR)/reports
 $(SLICE_DIR)/%: export LOG_DIR := $(SLICE_DIR)/logs
 
-.PHONY: slice-check slice slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-grt slice-route slice-final slice-gds slice-handoff slice-views slice-equiv slice-early
+.PHONY: slice-check slice slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-grt slice-route slice-final slice-gds slice-handoff slice-views slice-budget-views budget-view-selftest slice-equiv slice-early
 
 slice: slice-final
 slice-synth: $(SLICE_NETLIST)
@@ -127,6 +127,69 @@ $(SLICE_DIR)/views/$(SLICE)_%.lib: $(SLICE_DIR)/$(SLICE_VIEW_STAGE).odb $(SLICE_
 	@echo "timing view of $(SLICE) at $* from $(SLICE_VIEW_STAGE), log in $(SLICE_DIR)/logs/view_$*.log"
 	@start=$$(date +%s); $(call run_pnr,flow/$(SLICE)/views.tcl,$(SLICE_DIR)/logs/view_$*.log); status=$$?; \
 	  echo "view at $* took $$(( $$(date +%s) - start )) s"; exit $$status
+
+# Budget views for the top's layout repairs: at FF the early arcs of each
+# output moved to the earliest change that the slice's budget allows, at SS
+# the late arcs to the latest, from the slice's own timing at that corner in
+# each mode, as the port budgets read it (scripts/budget_view.py). The 0.95
+# and 1.05 are the derates that the top's constraints give the view. Sign-off
+# and flat timing read the plain views.
+SLICE_BUDGET_DIR := $(SLICE_DIR)/budget
+SLICE_BUDGET_VIEWS := $(foreach corner,SS FF,$(SLICE_BUDGET_DIR)/$(SLICE)_$(corner).lib)
+SLICE_BUDGET_SESSIONS := $(foreach mode,func shift,$(foreach corner,SS FF,$(SLICE_BUDGET_DIR)/slice_$(mode)_$(corner).txt))
+budget_arcs = $(if $(filter FF,$(1)),early,late)
+budget_derate = $(if $(filter FF,$(1)),0.95,1.05)
+slice-budget-views: $(SLICE_BUDGET_VIEWS)
+
+define slice_budget_session
+$(SLICE_BUDGET_DIR)/slice_$(1)_$(2).txt: export INTEGRATION_LEVEL := slice
+$(SLICE_BUDGET_DIR)/slice_$(1)_$(2).txt: export SIGNOFF_MODE := $(1)
+$(SLICE_BUDGET_DIR)/slice_$(1)_$(2).txt: export INTEGRATION_CORNER := $(2)
+$(SLICE_BUDGET_DIR)/slice_$(1)_$(2).txt: export INTEGRATION_OUTPUT := $(SLICE_BUDGET_DIR)/slice_$(1)_$(2).txt
+$(SLICE_BUDGET_DIR)/slice_$(1)_$(2).txt: export LIB_FILES := $(call corner_libs,$(2)) $(foreach macro,$(SLICE_MACROS),$(LIB_DIR)/$(macro).lib)
+$(SLICE_BUDGET_DIR)/slice_$(1)_$(2).txt: export FLAT_SLICE_NETLIST := $(SLICE_DIR)/6_final.v
+$(SLICE_BUDGET_DIR)/slice_$(1)_$(2).txt: export FLAT_SLICE_SPEF := $(SLICE_RC_SPEF)
+$(SLICE_BUDGET_DIR)/slice_$(1)_$(2).txt: $(SLICE_DIR)/6_final.odb $(SLICE_RC_SPEF) $(SLICE_SDC) scripts/integration_timing.tcl
+	@mkdir -p $$(dir $$@)
+	@$$(call run_pnr,scripts/integration_timing.tcl,$$(@:.txt=.log)) \
+	  || { rm -f $$@; grep -iE "error" $$(@:.txt=.log) | head -5; exit 1; }
+endef
+$(foreach mode,func shift,$(foreach corner,SS FF,$(eval $(call slice_budget_session,$(mode),$(corner)))))
+
+$(SLICE_BUDGET_DIR)/$(SLICE)_%.lib: $(SLICE_DIR)/views/$(SLICE)_%.lib $(SLICE_BUDGET_SESSIONS) scripts/budget_view.py scripts/port_budgets.py
+	python3 scripts/budget_view.py --view $< --results $(SLICE_BUDGET_DIR) --corner $* --modes func shift \
+	  --arcs $(call budget_arcs,$*) --derate $(call budget_derate,$*) --early-note "$(VIEW_EARLY_NOTE)" --out $@
+
+# Bad inputs of the budget view: the committed case, given the header line of
+# the views' writer, moves each arc by its slack over the derate, and a view
+# that does not say where its early arcs stand, a budgeted output missing from
+# the view, an unread line in the slack file and an output without a minimum
+# delay must fail.
+BUDGET_VIEW_CASE := tests/cases/budget_view
+budget-view-selftest: scripts/budget_view.py scripts/port_budgets.py
+	@work=$(SLICE_BUDGET_DIR)/selftest; rm -rf $$work; \
+	for case in good noearly missing unread nomin; do mkdir -p $$work/$$case && cp $(BUDGET_VIEW_CASE)/* $$work/$$case/; done; \
+	for case in good missing unread nomin; do sed -i 's|^  delay_model|  /* $(VIEW_EARLY_NOTE) */\n&|' $$work/$$case/view.lib; done; \
+	sed -i 's/pin("q\[1\]")/pin("q[2]")/' $$work/missing/view.lib; \
+	echo "bit - q[1] fifty 19.0" >> $$work/unread/slice_shift_FF.txt; \
+	sed -i '/-min -add_delay \[get_ports {result}\]/d' $$work/nomin/slice_func_FF.sdc; \
+	python3 scripts/budget_view.py --view $$work/good/view.lib --results $$work/good --arcs early --derate 0.95 --early-note "$(VIEW_EARLY_NOTE)" \
+	  --out $$work/good/early.lib > $$work/good.log 2>&1 \
+	  && python3 scripts/budget_view.py --view $$work/good/view.lib --results $$work/good --arcs late --derate 1.05 --early-note "$(VIEW_EARLY_NOTE)" \
+	  --out $$work/good/late.lib >> $$work/good.log 2>&1 \
+	  || { cat $$work/good.log; echo "budget-view selftest: FAIL, the good case failed"; exit 1; }; \
+	grep -q 'values("68.42,78.42"' $$work/good/early.lib && grep -q 'values("80.00,90.00"' $$work/good/early.lib \
+	  && grep -q 'values("257.14,267.14"' $$work/good/late.lib && grep -q 'values("266.67,276.67"' $$work/good/late.lib \
+	  && [ $$(grep -c 'values("200,210"' $$work/good/early.lib) -eq 5 ] && [ $$(grep -c 'values("100,110"' $$work/good/early.lib) -eq 2 ] \
+	  && [ $$(grep -c 'values("100,110"' $$work/good/late.lib) -eq 5 ] \
+	  || { echo "budget-view selftest: FAIL, the good case moved the wrong arcs or by the wrong time"; exit 1; }; \
+	echo "budget-view selftest: the good case moved each arc by its slack"; \
+	for case in noearly missing unread nomin; do \
+	  if python3 scripts/budget_view.py --view $$work/$$case/view.lib --results $$work/$$case --arcs early --derate 0.95 --early-note "$(VIEW_EARLY_NOTE)" \
+	    --out $$work/$$case/early.lib > $$work/$$case.log 2>&1; then echo "budget-view selftest: FAIL, the $$case case passed"; exit 1; fi; \
+	  echo "budget-view selftest: the $$case case failed: $$(grep -E 'error' $$work/$$case.log | tail -1)"; \
+	done; \
+	echo "budget-view selftest: PASS"
 
 # checks of the placed slice
 slice-check: $(SLICE_DIR)/3_place.odb

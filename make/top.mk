@@ -10,9 +10,14 @@ TOP_COMMON := $(sort $(wildcard flow/common/*.tcl tools/repair.tcl))
 TOP_MACROS := fakeram7_2048x39
 
 # The slice stands in the top as the abstract and slow timing view of its placed layout.
+# The layout's repairs, from the clock tree on, read its budget views instead, whose
+# outputs change as early (FF) and as late (SS) as the slice's budget allows, so that they
+# keep the top's part of each slice-output path within what the budget leaves the top,
+# whatever the slice's actual timing.
 TOP_SLICE_LEF ?= $(BUILD)/sde_slice/views/sde_slice.lef
 TOP_SLICE_LIB ?= $(BUILD)/sde_slice/views/sde_slice_SS.lib
-TOP_SLICE_FAST_LIB ?= $(BUILD)/sde_slice/views/sde_slice_FF.lib
+TOP_SLICE_SLOW_LIB ?= $(BUILD)/sde_slice/budget/sde_slice_SS.lib
+TOP_SLICE_FAST_LIB ?= $(BUILD)/sde_slice/budget/sde_slice_FF.lib
 TOP_FAST_LIB_FILES := $(call corner_libs,FF) $(foreach macro,$(TOP_MACROS),$(LIB_DIR)/$(macro).lib) $(TOP_SLICE_FAST_LIB)
 
 # The placer, tree builder and router give results that depend on their thread count, so
@@ -26,7 +31,7 @@ $(TOP_DIR)/%: export VERILOG_FILES := $(TOP_RTL_COPY)
 $(TOP_DIR)/%: export SDC_FILE := $(TOP_SDC)
 $(TOP_DIR)/%: export SYNTH_BLACKBOXES := sde_slice
 $(TOP_DIR)/%: export LIB_FILES := $(STD_LIB_FILES) $(foreach macro,$(TOP_MACROS),$(LIB_DIR)/$(macro).lib) $(TOP_SLICE_LIB)
-$(TOP_DIR)/%: export SLOW_LIB_FILES := $(STD_LIB_FILES) $(foreach macro,$(TOP_MACROS),$(LIB_DIR)/$(macro).lib) $(TOP_SLICE_LIB)
+$(TOP_DIR)/%: export SLOW_LIB_FILES := $(STD_LIB_FILES) $(foreach macro,$(TOP_MACROS),$(LIB_DIR)/$(macro).lib) $(TOP_SLICE_SLOW_LIB)
 $(TOP_DIR)/%: export FAST_LIB_FILES := $(TOP_FAST_LIB_FILES)
 $(TOP_DIR)/%: export ADDITIONAL_LEFS := $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(TOP_SLICE_LEF)
 $(TOP_DIR)/%: export DONT_USE_CELLS := $(DONT_USE_CELLS)
@@ -80,10 +85,10 @@ endef
 $(eval $(call top_stage,1_floorplan,floorplan,$(TOP_NETLIST) $(TOP_SLICE_LEF)))
 $(eval $(call top_stage,2_pdn,pdn,$(TOP_DIR)/1_floorplan.odb))
 $(eval $(call top_stage,3_place,place,$(TOP_DIR)/2_pdn.odb,flow/$(TOP)/scan_stitch.tcl flow/$(TOP)/bus_place.tcl flow/$(TOP)/spares.tcl $(wildcard tools/$(TOP)_place.tcl)))
-$(eval $(call top_stage,4_cts,cts,$(TOP_DIR)/3_place.odb $(TOP_SLICE_FAST_LIB),$(TOP_SLICE_FAST_LIB) $(wildcard tools/$(TOP)_cts.tcl)))
-$(eval $(call top_stage,5_1_global,global_route,$(TOP_DIR)/4_cts.odb,$(TOP_SLICE_FAST_LIB)))
-$(eval $(call top_stage,5_route,route,$(TOP_DIR)/5_1_global.odb,$(TOP_SLICE_FAST_LIB) $(wildcard tools/$(TOP)_route.tcl)))
-$(eval $(call top_stage,6_final,final,$(TOP_DIR)/5_route.odb,$(TOP_SLICE_FAST_LIB)))
+$(eval $(call top_stage,4_cts,cts,$(TOP_DIR)/3_place.odb $(TOP_SLICE_SLOW_LIB) $(TOP_SLICE_FAST_LIB),$(TOP_SLICE_SLOW_LIB) $(TOP_SLICE_FAST_LIB) $(wildcard tools/$(TOP)_cts.tcl)))
+$(eval $(call top_stage,5_1_global,global_route,$(TOP_DIR)/4_cts.odb,$(TOP_SLICE_SLOW_LIB) $(TOP_SLICE_FAST_LIB)))
+$(eval $(call top_stage,5_route,route,$(TOP_DIR)/5_1_global.odb,$(TOP_SLICE_SLOW_LIB) $(TOP_SLICE_FAST_LIB) $(wildcard tools/$(TOP)_route.tcl)))
+$(eval $(call top_stage,6_final,final,$(TOP_DIR)/5_route.odb,$(TOP_SLICE_SLOW_LIB) $(TOP_SLICE_FAST_LIB)))
 
 # GDS: KLayout streams the final DEF with the kit cells' layouts, and then adds the
 # slice's own GDS. The kit has no layout of its memories, so they stay empty cells.

@@ -13,7 +13,7 @@ ECO_STAGE_TARGETS := $(ECO_DIR)/% eco-layout-check
 $(ECO_STAGE_TARGETS): export DESIGN_NAME := $(TOP)
 $(ECO_STAGE_TARGETS): export SDC_FILE := $(TOP_SDC)
 $(ECO_STAGE_TARGETS): export LIB_FILES := $(STD_LIB_FILES) $(foreach macro,$(TOP_MACROS),$(LIB_DIR)/$(macro).lib) $(TOP_SLICE_LIB)
-$(ECO_STAGE_TARGETS): export SLOW_LIB_FILES := $(STD_LIB_FILES) $(foreach macro,$(TOP_MACROS),$(LIB_DIR)/$(macro).lib) $(TOP_SLICE_LIB)
+$(ECO_STAGE_TARGETS): export SLOW_LIB_FILES := $(STD_LIB_FILES) $(foreach macro,$(TOP_MACROS),$(LIB_DIR)/$(macro).lib) $(TOP_SLICE_SLOW_LIB)
 $(ECO_STAGE_TARGETS): export FAST_LIB_FILES := $(TOP_FAST_LIB_FILES)
 $(ECO_STAGE_TARGETS): export DONT_USE_CELLS := $(LAYOUT_DONT_USE)
 $(ECO_STAGE_TARGETS): export SCAN_CHAINS := 8
@@ -27,7 +27,7 @@ $(ECO_DIR)/%: export LOG_DIR := $(ECO_DIR)/logs
 eco-layout: $(ECO_LAYOUT)
 
 $(ECO_DIR)/stamps/layout: FORCE
-	$(call stamp,$(ECO_START).def $(ECO) flow/$(TOP)/eco.tcl flow/$(TOP)/setup.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB),$(PNR_VERSION) $(STD_LIB_FILES) $(LAYOUT_DONT_USE))
+	$(call stamp,$(ECO_START).def $(ECO) flow/$(TOP)/eco.tcl flow/$(TOP)/setup.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_SLICE_LIB) $(TOP_SLICE_SLOW_LIB) $(TOP_SLICE_FAST_LIB),$(PNR_VERSION) $(STD_LIB_FILES) $(LAYOUT_DONT_USE))
 
 # The stage copies the routed and filled top in as its start.
 $(ECO_LAYOUT): $(ECO_DIR)/stamps/layout $(ECO_START).odb

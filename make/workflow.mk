@@ -42,6 +42,7 @@ ci-checks:
 	python3 tests/floorplan_check_top/run_tests.py
 	! python3 scripts/ci_gate.py --level sde_slice --timing tests/cases/ci_gate/violated.rpt --pending tests/cases/ci_gate/pending
 	$(MAKE) model-test
+	$(MAKE) budget-view-selftest
 	$(MAKE) slice-bench-gate-check
 	$(MAKE) -f Makefile -f tests/unit/spine_control/spine_control.mk spine-control-test spine-control-selftest
 
