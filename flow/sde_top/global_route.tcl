@@ -9,11 +9,20 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Drive the slices' test_mode pins from a strong buffer. The layout's runs hold
 # test_mode constant, so that no repair sees its slew, and each slice pin takes
 # 11 fF: one BUFx2 left two slice pins at 307 ps against their 304 ps limit.
+# The drivers are kept from the repairs that follow, because the design repair
+# on the global routes sized one of them back to a BUFx2 once it had split the
+# net, and sign-off then read 304 ps at two slice pins.
+set block [ord::get_db_block]
+set test_mode_drivers {}
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $slice_master" *] -filter "name == test_mode"] {
   set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
   if {[string match BUFx* [get_property $driver ref_name]]} {
-    replace_cell $driver $test_mode_buffer
+    lappend test_mode_drivers [get_full_name $driver]
   }
+}
+foreach driver [lsort -unique $test_mode_drivers] {
+  replace_cell $driver $test_mode_buffer
+  [$block findInst $driver] setDoNotTouch 1
 }
 detailed_placement
 
