@@ -14,19 +14,19 @@ sde_slice,synth_cells,44307
 sde_slice,timed_endpoints,42125
 sde_slice,wire_length_um,313802
 sde_top,bench_region_cycles,24616
-sde_top,cell_area_um2,5892.4
+sde_top,cell_area_um2,5930.65
 sde_top,core_area_um2,148727
 sde_top,die_area_um2,148727
 sde_top,excepted_endpoints,2414
 sde_top,exceptions,12
-sde_top,hold_slack_ns,0.006303
+sde_top,hold_slack_ns,0.006699
 sde_top,max_delays_ns,15.666
 sde_top,period_ns,0.666
-sde_top,power_mw,483.844
-sde_top,setup_slack_ns,0.00522
+sde_top,power_mw,483.867
+sde_top,setup_slack_ns,0.00304
 sde_top,synth_cells,27819
 sde_top,timed_endpoints,37816
-sde_top,wire_length_um,517951
+sde_top,wire_length_um,515348
 sde_top_eco,bench_region_cycles,24616
 sde_top_eco,cell_area_um2,6093.51
 sde_top_eco,core_area_um2,148727
