@@ -253,3 +253,44 @@ slice pins all come from the tree stage. By the plain view each of them would
 keep 5 ps of hold without its own delay, and their worst ends keep 31.4 ps or
 more (median 48.3 ps) with it: they pad to the budget, not to the slice's
 present timing.
+
+Release runs
+------------
+
+``signoff run --release`` of each level on the record build, each with its
+own output folder, after the record run:
+
+.. code-block:: text
+
+   SIGNOFF PASS sde_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   FAIL  ir           0 of 2 items passed, 862 s
+           fail drop/VDD: 2.2566 % (at most 1.5), 15.8 mV at u_slice_ne (246.708, 239.279) [open: tool: ...]
+           fail drop/VSS: 1.5609 % (at most 1.5), 10.9 mV at u_slice_nw (78.894, 239.583) [open: tool: ...]
+   PASS  drc          3 of 3 items passed, 1775 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL sde_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+
+The slice passes at the release bars, its mutants by the main testbench
+included (26 of 30, 86.7%, bar 85%; control 20 of 20). The top fails at the
+release bars on the two drop ``tool:`` items alone, which cannot stay open
+at a release, as in releases 1.4 to 1.4.2. Its drc ran to its end and passed
+(311 of 1,554 windows), and its record check passed (16 items against
+``runs/signoff.csv``).
+
+What failed or went unchecked
+-----------------------------
+
+* The top's final flow report: two stream inputs 4.4 and 0.6 ps short of
+  setup in its two-corner session, open in ``signoff/pending`` with
+  sign-off's reading (+3.0 and +6.8 ps). The gap on ``s_axis_tdata[21]`` was
+  not traced.
+* The budget views take the slice-alone slack from the layout timer, which
+  reads output-port hold up to 15 ps below sign-off. By sign-off's reading
+  of the slice alone the top's part of an output path may take up to that
+  much more than its allowance; this was not measured bit by bit.
+* The whole-layout DRC sections (the flow's deck over every shape, V1
+  included) were not run on this release's top. Sign-off's sampled windows
+  (311 of 1,554) passed. The slice's layout is unchanged.
+* The top's setup margin is +3.0 ps at a stream input, 2.2 ps less than in
+  release 1.4.2; the path has no slice pin, and no step of this release
+  aimed at it.

@@ -102,3 +102,5 @@ release_1_4_3_test_mode_driver,sde_top,sign-off (timing),3.0,0.0,6.7,0,0,,
 release_1_4_3,sde_top,flat timing,3.1,0.0,6.7,0,0,,
 release_1_4_3,sde_slice,sign-off (whole),15.3,0.0,11.0,0,0,7680,44307
 release_1_4_3,sde_top,sign-off (whole),3.0,0.0,6.7,0,0,5931,27819
+release_1_4_3,sde_slice,sign-off (release),15.3,0.0,11.0,0,0,7680,44307
+release_1_4_3,sde_top,sign-off (release),3.0,0.0,6.7,0,0,5931,27819

@@ -13,34 +13,36 @@ from north to south through three pipeline stations.
 
 ![Routed top level, drawn by `make picture`](doc/images/sde_top_layout.png)
 
-**Sign-off status.** Release 1.4.2 is commit 24fecca (records to the
-closing commit of `runs/release_1_4_2.rst`): the 1.5 GHz grade with the
-bundle after `presetn` held at the defaults, the lockup hops between `clk`
-and `pclk` timed in shift mode, the slice's view derated as the kit's cells
-are, and both levels' timing views written as sign-off reads them. `clk`
-runs at 666 ps in func at both levels, against the specification's 714 ps,
-with release 1.3's cycle counts. One `make signoff SIGNOFF_FLAGS=--record`
-from a clean checkout of that commit rebuilt both levels and ran every whole
-sign-off and own script with the pending list that the release ships. The
-slice is signed off: its whole run says SIGNOFF PASS. The top's whole run
-says SIGNOFF OPEN on the static drop of VDD and VSS alone, an item where the
-sign-off command cannot serve this design (see below). Flat timing of both
-levels keeps +5.2 ps of setup at SS and +6.3 ps of hold at FF, on the open
+**Sign-off status.** Release 1.4.3 is commit 50ded0b (records to the
+closing commit of `runs/release_1_4_3.rst`): release 1.4.2's RTL,
+constraints and slice, with the top laid out again so that its repairs keep
+the slice's port budgets. The top's stages from the clock tree on read the
+slice's budget views, in which every slice output changes at the edge of its
+budget, so the top's part of each slice-output path stays within what the
+budget leaves it whatever the slice's actual timing. `clk` runs at 666 ps in
+func at both levels, against the specification's 714 ps, with release 1.3's
+cycle counts. One `make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout of that commit rebuilt both levels and ran every whole sign-off and
+own script with the pending list that the release ships. The slice is signed
+off: its whole run says SIGNOFF PASS. The top's whole run says SIGNOFF OPEN
+on the static drop of VDD and VSS alone, an item where the sign-off command
+cannot serve this design (see below). Every bit of every slice port keeps
+its budget in all four placements (`make port-budgets`). Flat timing of both
+levels keeps +3.1 ps of setup at SS and +6.7 ps of hold at FF, on the open
 extractor's parasitics and a timer that reads the worst 20 ends of each level
 within 2 ps of sign-off (`runs/timer_correlation.rst`). The top's Liberty
-views agree with static timing of the routed top within 0.76 ps. Ninety-eight
-bits of the slices' `sp1` link outputs keep 0.2 to 6.2 ps less hold flat than
-the slice alone under its budget, though all are met (open, below). The slice
-draws 110.7 mW and the block 483.8 mW at TT on the sustained workload. The
+views agree with static timing of the routed top within 0.73 ps. The slice
+draws 110.7 mW and the block 483.9 mW at TT on the sustained workload. The
 RTL is release 1.3's with the APB registers' reset mended
 (`runs/rtl_freeze.rst`). Every open item is listed in `signoff/pending` with
 its figure and cause.
 
-Release 1.4.1 stays buildable from its own commit: `git checkout 0bbbca5`
-(records to b1ef9a5) and `make signoff`, with the same tools; its layouts
-and figures are in `runs/release_1_4_1.rst`. Release 1.4 is commit 21e185a
-(records to 23dcd05, `runs/release_1_4.rst`). Release 1.3, the 1.4 GHz grade, is
-commit 0e74e40 (records to 3b34cc3, `runs/release_1_3.rst`).
+Release 1.4.2 stays buildable from its own commit: `git checkout 24fecca`
+(records to 534f199) and `make signoff`, with the same tools; its layouts
+and figures are in `runs/release_1_4_2.rst`. Release 1.4.1 is commit 0bbbca5
+(records to b1ef9a5, `runs/release_1_4_1.rst`), release 1.4 is commit
+21e185a (records to 23dcd05, `runs/release_1_4.rst`), and release 1.3, the
+1.4 GHz grade, is commit 0e74e40 (records to 3b34cc3, `runs/release_1_3.rst`).
 
 ## RTL freeze and outline
 
@@ -55,8 +57,8 @@ level's floorplan and as goals of the limits (`runs/floorplan_fixed_outlines.rst
 
 ## Targets and results
 
-Every figure below is release 1.4.2's, from the whole runs of its `make signoff`
-(`runs/release_1_4_2.rst`), unless the run column says otherwise; the last
+Every figure below is release 1.4.3's, from the whole runs of its `make signoff`
+(`runs/release_1_4_3.rst`), unless the run column says otherwise; the last
 column gives release 1.3's at the specification's 714 ps. `runs/signoff.csv`
 holds the figures of both whole runs. "Whole sign-off" is that level's
 `signoff run`. Memory timing and power rest on typical-only SRAM views
@@ -66,18 +68,18 @@ derated by 10%, so those figures are estimates.
 |---|---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | PASS | OPEN on the drop rows (`tool:`) | whole sign-off | PASS / OPEN |
 | Period of `clk` in func | goal at most 0.6667 ns (the specification's 0.714 ns) | 666 ps | 666 ps | whole sign-off, goals | 714 ps |
-| Power at TT, sustained workload | slice at most 140 mW, block at most 600 mW | 110.7 mW | 483.8 mW for the block with its four slices | whole sign-off, goals (estimate) | 106.1 / 463.3 mW |
-| Setup at SS, 5% OCV, 21 ps | WNS >= 0 | +15.3 ps | +5.2 ps | whole sign-off | +23.5 / +7.6 ps |
-| Hold, 8 ps | WNS >= 0, and at least +5 ps kept | +32.5 ps (SS), +11.0 ps (FF) | +16.1 ps (SS), +6.3 ps (FF) | whole sign-off | +8.5 / +10.9 ps (FF) |
-| Scan shift at 200 MHz, both clocks as one waveform | met | +1,749 ps setup | +1,923 ps setup, lockup hops included | whole sign-off | +1,747 / +1,788 ps |
-| Clock slew at TT | at most 60 ps | 33.2 ps | 26.6 ps | whole sign-off | 34.4 / 27.3 ps |
-| Port skew of clk at SS | at most 5% of the period, 33.3 ps | 6.9 ps | 25.7 ps | whole sign-off | 19.7 / 20.2 ps (of 35.7 ps) |
-| Flat timing across both levels, SS and FF, func and shift | no failing end | | none; worst +5.2 ps setup (SS), +6.3 ps hold (FF), on sign-off's parasitics and a timer within 2 ps of sign-off's | `make flat-timing` | none |
-| Timer of flat timing and budgets against sign-off | stated: within 2 ps on the worst 20 setup ends at SS and hold ends at FF of each level, output-port hold up to 15 ps lower | -0.51 to -0.04 ps setup; hold within 0.04 ps, output ports to -14.80 ps | -0.10 to +0.05 ps setup, -0.01 to +0.06 ps hold | `make timer-correlation` against the whole runs (`runs/timer_correlation.rst`) | not measured |
-| Top's Liberty views against static timing of the routed top, both read as sign-off reads | within 2 ps at SS, TT and FF, 108 values of 27 ports | | at most 0.76 ps | `make liberty-check` in `make handoff` | |
-| Hold cells | sized to need | 3,721 | 1,633 (2,188 in release 1.4.1) | `make hold-census` (`runs/hold_padding.rst`) | |
-| Slice registers against the top's, flat | within 10 ps at SS | | +1.3 to +2.3 ps at SS, +0.8 to +1.2 ps at FF | `make flat-timing` | -2.8 to +0.9 ps |
-| Slice port budgets in all four placements | no bit below its budget | | 98 `sp1` link output bits of all four slices 0.2 to 6.2 ps below on hold, all met flat with 19.0 ps or more (open); no setup finding | `make port-budgets` | none |
+| Power at TT, sustained workload | slice at most 140 mW, block at most 600 mW | 110.7 mW | 483.9 mW for the block with its four slices | whole sign-off, goals (estimate) | 106.1 / 463.3 mW |
+| Setup at SS, 5% OCV, 21 ps | WNS >= 0 | +15.3 ps | +3.0 ps | whole sign-off | +23.5 / +7.6 ps |
+| Hold, 8 ps | WNS >= 0, and at least +5 ps kept | +32.5 ps (SS), +11.0 ps (FF) | +19.8 ps (SS), +6.7 ps (FF) | whole sign-off | +8.5 / +10.9 ps (FF) |
+| Scan shift at 200 MHz, both clocks as one waveform | met | +1,749 ps setup | +1,900 ps setup, lockup hops included | whole sign-off | +1,747 / +1,788 ps |
+| Clock slew at TT | at most 60 ps | 33.2 ps | 25.9 ps | whole sign-off | 34.4 / 27.3 ps |
+| Port skew of clk at SS | at most 5% of the period, 33.3 ps | 6.9 ps | 25.8 ps | whole sign-off | 19.7 / 20.2 ps (of 35.7 ps) |
+| Flat timing across both levels, SS and FF, func and shift | no failing end | | none; worst +3.1 ps setup (SS), +6.7 ps hold (FF), on sign-off's parasitics and a timer within 2 ps of sign-off's | `make flat-timing` | none |
+| Timer of flat timing and budgets against sign-off | stated: within 2 ps on the worst 20 setup ends at SS and hold ends at FF of each level, output-port hold up to 15 ps lower | -0.51 to -0.04 ps setup; hold within 0.04 ps, output ports to -14.80 ps | +0.02 to +0.13 ps setup, -0.01 to +0.04 ps hold | `make timer-correlation` against the whole runs (`runs/timer_correlation.rst`) | not measured |
+| Top's Liberty views against static timing of the routed top, both read as sign-off reads | within 2 ps at SS, TT and FF, 108 values of 27 ports | | at most 0.73 ps | `make liberty-check` in `make handoff` | |
+| Hold cells | sized to need | 3,721 | 2,220, of which 593 behind slice pins for the budgets (1,633 and none in release 1.4.2) | `make hold-census` (`runs/hold_padding.rst`) | |
+| Slice registers against the top's, flat | within 10 ps at SS | | -0.0 to +0.8 ps at SS, -0.3 to +0.2 ps at FF | `make flat-timing` | -2.8 to +0.9 ps |
+| Slice port budgets in all four placements | no bit below its budget | | none below, setup and hold, func and shift | `make port-budgets` | none |
 | Static IR drop | slice 1.0%, top 1.5%, both levels together 2.5% | 0.48% VDD, 0.53% VSS | sign-off 2.26% VDD, 1.56% VSS (open, point load); at most 0.97% with the load spread | whole sign-off; `make top-ir-spread` (see below) | 0.56% / 2.16% VDD |
 | DRC | clean | pass (52 of 256 windows) | pass (311 of 1,554 windows) | whole sign-off | pass |
 | Interconnect rules of the flow's deck over every shape | no M4.S.2 marker | see `runs/release_1_4.rst` (same layout) | not rerun on this layout; release 1.4's in `runs/release_1_4.rst`, and `runs/drc_full_v1_windows.rst` for V1 | `make slice-drc-full`, `make top-drc-full` | not rerun since release 1.0 |
@@ -87,7 +89,7 @@ derated by 10%, so those figures are estimates.
 | Clock-domain crossings | every crossing listed and structured | pass | pass | whole sign-off | pass |
 | Slice utilization, routed | 63% | 62.9% (7,729 um2) | | flow report of the routed slice | 63.2% |
 | Channel between slices | at most 12 um | | 10.03 um | `make top-check` | 10.03 um |
-| SLVT share | at most 32% | 17.1% | 5.7% | `scripts/slvt_share.py` on the final DEF, in CI | 10.1% / 11.4% |
+| SLVT share | at most 32% | 17.1% | 6.4% | `scripts/slvt_share.py` on the final DEF, in CI | 10.1% / 11.4% |
 | Spare cells in the spine | about 1% of its cells | | 285 cells in 19 groups (247 spares and 38 tie cells) | `make top-check` | the same |
 | Velocity latency | at most 15 cycles | | 15 cycles | `make latency` | 15 |
 | Cycles per region block and slice | at most 27,033 | | 24,616 | testbench run `workload` | 24,616 |
@@ -107,15 +109,15 @@ slice). The slice's cells draw along the whole length of those straps.
 `make top-ir-spread` stands in: OpenROAD's drop analysis of the routed top
 with the straps of the slice abstract cut into 29 pieces, every instance at
 the power of the top's sign-off run, each slice at its own run's figure and
-the supply at the same bump points. On release 1.4.2 it reads at most 0.97%
+the supply at the same bump points. On release 1.4.3 it reads at most 0.97%
 (VSS, north strip) and 0.15% / 0.17% at the slice pins. The bumps are 16 um
 pads at a pitch of 27.0 um both ways, in columns that alternate VDD and VSS,
 104 on VDD and 91 on VSS.
 
 The slice's own drop and the top's add up within 2.5% on each rail: at a
 slice's cells 0.15% + 0.48% = 0.63% on VDD and 0.17% + 0.53% = 0.70% on VSS,
-and the top's worst area added to the slice's worst gives 1.34% on VDD and
-1.49% on VSS (whole slice run and `make top-ir-spread` of release 1.4.2).
+and the top's worst area added to the slice's worst gives 1.33% on VDD and
+1.50% on VSS (whole slice run and `make top-ir-spread` of release 1.4.3).
 
 ## Power
 
@@ -125,7 +127,7 @@ chip enable does, and every bank is read or written in only 6.19% of the
 workload's cycles. Each bank now takes its clock from a gate of its own,
 enabled by the register that drives its chip enable, and its clock pin runs
 in 6.20% of the cycles. The table gives the slice by class; at 1.5 GHz the
-top of release 1.4.2 spends 442.9 mW (91.5%) in its four slices and 40.9 mW
+top of release 1.4.3 spends 442.9 mW (91.5%) in its four slices and 41.0 mW
 in its own cells.
 Power on the same workload rises with the clock: the dynamic classes by about
 the 7% of the period, the fixed per-macro figure and leakage not at all.
@@ -155,43 +157,46 @@ difference. The project's own proof (`make slice-equiv`, `make top-equiv`, in
 CI) shows the routed netlist of each level equivalent to the RTL at every
 output and memory pin from reset, with the registers not paired one to one
 and with `scan_en` and `test_mode` at 0, which covers those registers through
-what they drive. Both proofs ended EQUIVALENT on release 1.4.2's layouts in
-the CI run of commit 24fecca, the top's with an unknown read in the RTL (past the
+what they drive. Both proofs ended EQUIVALENT on release 1.4.3's layouts in
+the CI run of commit 50ded0b, the top's with an unknown read in the RTL (past the
 end of the trackers' busy flags, which APB cannot reach) taken as any value
 (`runs/top_equiv.rst`).
 
-CI (`.ci/run`, `make -j 4 ci`) passed in 714 s on a clean checkout of commit
-24fecca with an empty HOME, beside the release's record run, and in 815 s on
-b63c379, whose later commits change records alone. The release runs
-(`signoff run --release`, `runs/release_1_4_2.rst`) pass the slice, and fail
-the top on the two drop `tool:` items alone. A run of 814b330
-before it failed at the top's flow gate, whose final flow report reads two
-stream inputs 0.1 and 0.3 ps short (listed as `sde_top_flow_slack` in
-`signoff/pending`, with sign-off's reading of the same ends).
+CI (`.ci/run`, `make -j 4 ci`) passed in 796 s on a clean checkout of commit
+50ded0b with an empty HOME, beside the release's record run; its final DEF
+files equal the record's. The release runs (`signoff run --release`,
+`runs/release_1_4_3.rst`) pass the slice, and fail the top on the two drop
+`tool:` items alone, which cannot stay open at a release. CI's flow gate reads the top's final
+flow report, which reads two stream inputs 4.4 and 0.6 ps short of setup in
+its two-corner session; they are listed as `sde_top_flow_slack` in
+`signoff/pending`, with sign-off's reading of the same ends (+3.0 and
++6.8 ps).
 
 ## Open items
 
 | Item | Figure | Cause | Stand-in or next step |
 |---|---|---|---|
-| Top static IR drop of VDD and VSS (`tool:`) | 2.26% / 1.56% at the slice pins (limit 1.5%) in release 1.4.2's whole run, as in releases 1.4 and 1.4.1 (2.16% / 1.50% in release 1.3) | sign-off sinks each slice's load at the middles of its M6 pin straps | `make top-ir-spread`: at most 0.97%, 0.15% / 0.17% at the slice pins, on release 1.4.2's layout |
-| Slice port budgets at the spectrum link outputs | 98 bits of the `sp1` links (SW 43, SE 21, NE 19, NW 15) keep 19.0 to 32.3 ps of hold flat, 0.2 to 6.2 ps below the slice alone under its 22 ps allowance (all met); no setup finding | the top times the slice's view with the 5% of its own cells, reads the link outputs as flat timing does and places no hold cell behind a slice pin (568 in release 1.4.1), so its capture of these bits takes up to 28.2 ps | moving the allowance to 29 ps changed the slice's layout, and the top's own flow on it ended 101 ps short of hold (`runs/release_1_4_2.rst`), as the tree had missed its targets in release 1.4.1's trials (`runs/hold_padding.rst`); a top tree that does not move with the slice's layout comes first |
-| Top's flow report on two stream inputs | -0.1 ps setup at SS (`s_axis_tdata[70]`) and -0.3 ps hold at FF (`s_axis_tdata[29]`) in the final flow report; sign-off reads +11.6 ps and +9.6 ps, the worst stream input +5.2 ps | the flow's report loads both corners and tightens port hold by 12.8 ps for that session's optimism; the routed repair stopped short of its 8 ps hold margin there | listed as `sde_top_flow_slack` in `signoff/pending`, so that CI's flow gate passes on it |
-| Stream and frame-bus input registers | +5.2 ps at the worst stream input (`port_data[14]`); 1,220 hold cells behind the top's inputs, worst-end hold median 30.3 ps at FF at the tree stage | the tree stage pads against port hold budgets 12.8 ps tighter than sign-off's, which the layout's two-corner sessions need (`runs/timer_correlation.rst`) | without the tightening the north station strip's global route overflowed (`runs/hold_padding.rst`) |
+| Top static IR drop of VDD and VSS (`tool:`) | 2.26% / 1.56% at the slice pins (limit 1.5%) in release 1.4.3's whole run, as in releases 1.4 to 1.4.2 (2.16% / 1.50% in release 1.3) | sign-off sinks each slice's load at the middles of its M6 pin straps | `make top-ir-spread`: at most 0.97%, 0.15% / 0.17% at the slice pins, on release 1.4.3's layout |
+| Top's flow report on two stream inputs | -4.4 ps and -0.6 ps setup at SS (`s_axis_tdata[21]`, `s_axis_tdata[74]`) in the final flow report; sign-off reads +3.0 ps and +6.8 ps, flat timing +3.1 ps | the flow's report loads both corners and tightens port hold by 5% of the slow corner's mean latency for that session's optimism; the 7.4 ps between the report and sign-off on `s_axis_tdata[21]` was not traced further | listed as `sde_top_flow_slack` in `signoff/pending`, so that CI's flow gate passes on it |
+| Stream and frame-bus input registers | +3.0 ps of setup at the worst stream input (`port_data[21]`), the top's worst end (+5.2 ps in release 1.4.2); 1,242 hold cells behind the top's inputs, worst-end hold median 30.3 ps at FF at the tree stage | the tree stage pads against port hold budgets tighter than sign-off's, which the layout's two-corner sessions need (`runs/timer_correlation.rst`) | without the tightening the north station strip's global route overflowed (`runs/hold_padding.rst`) |
+| Slice output budgets by sign-off's reading | the top is padded to the budgets as `make port-budgets` reads them | the budget views take the slice-alone slack from the layout timer, which reads output-port hold up to 15 ps below sign-off's (no common-path credit at the budget reference) | by sign-off's reading of the slice alone the top's part of an output path may take up to that much more than the 22 ps allowance; not measured bit by bit |
 | Register files' clocks | 13.8 mW of the slice's 106.1 mW at release 1.3 | their clock pins follow the pipe clock (91.7% of the cycles) while their enables are high in 68.6% | gating each with its registered enable would save at most 3.4 mW; not needed for the goal (`runs/power_recovery.rst`) |
-| Whole-layout DRC | device layers, V0 and M1 not run over every shape; the top's V1 finished on release 1.4's layout (24 V1.S.4 markers, all inside the kit's DFFASRHQNx1); no section was rerun on release 1.4.2's top | the deck's device-layer rules run for hours on a whole layout | sign-off's sampled windows (52 for the slice, 311 for the top) |
+| Whole-layout DRC | device layers, V0 and M1 not run over every shape; the top's V1 finished on release 1.4's layout (24 V1.S.4 markers, all inside the kit's DFFASRHQNx1); no section was rerun on release 1.4.2's or 1.4.3's top | the deck's device-layer rules run for hours on a whole layout | sign-off's sampled windows (52 for the slice, 311 for the top) |
 | Fault coverage of the bank clock gates | not measured | the project runs no test pattern generator; a bank gate's output is seen only through its macro | the slice testbench's `scan` run checks that every bank edge passes with `scan_en` high |
 
-Release 1.4.2 is commit 24fecca (`runs/release_1_4_2.rst`). Against release
-1.4.1 it sends the defaults with the first settings bundle after an APB reset
-(`runs/rtl_freeze.rst`), keeps the clk/pclk exceptions off the lockup hops in
-shift mode, times the slice's view with the 5% derate of the kit's cells,
-writes both levels' timing views with the timer settings and parasitics that
-read as sign-off does and checks the top's against them, and slows a
-frame-bus station's clock copies in the final stage where the tree left it
-past the port skew bound. The slice's layout is release 1.4.1's, and the top
-was laid out again. Release 1.4.1 (commit 0bbbca5, `runs/release_1_4_1.rst`)
-pads only missed hold ends in the top's repairs, and release 1.4 (commit
-21e185a, `runs/release_1_4.rst`) is the 1.5 GHz grade of release 1.3's RTL.
+Release 1.4.3 is commit 50ded0b (`runs/release_1_4_3.rst`). Against release
+1.4.2 the top's stages from the clock tree on read the slice's budget views
+(`make slice-budget-views`), so their repairs keep the top's part of every
+slice-output path within the slice's budget, and the top keeps its test_mode
+drivers from later repairs. The RTL, constraints and slice are release
+1.4.2's, and the top was laid out again from its clock tree. Release 1.4.2
+(commit 24fecca, `runs/release_1_4_2.rst`) sends the defaults with the first
+settings bundle after an APB reset, keeps the clk/pclk exceptions off the
+lockup hops in shift mode, times the slice's view with the 5% derate of the
+kit's cells and writes both levels' timing views as sign-off reads them.
+Release 1.4.1 (commit 0bbbca5, `runs/release_1_4_1.rst`) pads only missed
+hold ends in the top's repairs, and release 1.4 (commit 21e185a,
+`runs/release_1_4.rst`) is the 1.5 GHz grade of release 1.3's RTL.
 The hand-off views are built by `make handoff` from the same build, and the
 integration notes (`doc/integration.rst`) give the pin map, clock latency,
 port budgets, supply, power and what is an estimate.
@@ -216,7 +221,7 @@ from outside the repository but the ASAP7 kit in `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model checks, the spine control unit test, the bank clock checks on bad wrappers, source, testbench, coverage and mutant checks of both levels, the flow of both levels through detailed routing with its gate on slack and router violations, floorplan, SLVT, equivalence and early sign-off checks, the scan shift and reset simulations of both netlists, the velocity-latency test, and the ECO stage through routing with a test edit file, its layout comparison and its refusals on bad inputs |
+| `make ci` | the test command: model checks, the budget view's self-test, the spine control unit test, the bank clock checks on bad wrappers, source, testbench, coverage and mutant checks of both levels, the flow of both levels through detailed routing with its gate on slack and router violations, floorplan, SLVT, equivalence and early sign-off checks, the scan shift and reset simulations of both netlists, the velocity-latency test, and the ECO stage through routing with a test edit file, its layout comparison and its refusals on bad inputs |
 | `make signoff` | both levels from a clean build to GDS, the whole sign-off runs of the slice and the top, flat timing, port budgets, the own checks, the spread drop check and the hand-off views; its last lines give each run's verdict and each script's result, and say signed off only where every run says SIGNOFF PASS; it runs outside CI, and `SIGNOFF_FLAGS=--record` records every run |
 | `make bench` | the twelve top testbench runs |
 | `make slice-final`, `make top-final` | each level's flow through detailed routing |
@@ -225,6 +230,7 @@ from outside the repository but the ASAP7 kit in `$FLOW_HOME/platforms/asap7`.
 | `make integration` | the generated tables of `doc/integration.rst` (pin map, clock figures, slice port budgets in all four placements) and `make picture` |
 | `make flat-timing`, `make flat-timing-check` | both levels timed as one design, each mode and corner in a session of its own, from the top's own port reference, failing on any failing end or a slice clock offset over 10 ps at SS; and the same on bad inputs, which must fail |
 | `make port-budgets` | every slice port bit in all four placements against the slice's own slack under its budget |
+| `make slice-budget-views`, `make budget-view-selftest` | the slice's budget views, which the top's stages read from the clock tree on: its timing views with each output's early (FF) or late (SS) arcs moved by the slice's own slack to the edge of its budget; and the script on a small view and on bad inputs, which must fail |
 | `make hold-gap HOLD_GAP_RUN=DIR` | the worst 100 hold ends of whole sign-off runs in DIR, timed by the layout's own timer |
 | `make scan-shift`, `make reset-xcheck` | the netlist simulations, with `-selftest` targets on bad inputs |
 | `make top-ir-spread` | the top's static drop with each slice's load spread over its pins, each slice at its own sign-off run's power |
