@@ -164,7 +164,8 @@ end of the trackers' busy flags, which APB cannot reach) taken as any value
 
 CI (`.ci/run`, `make -j 4 ci`) passed in 796 s on a clean checkout of commit
 50ded0b with an empty HOME, beside the release's record run; its final DEF
-files equal the record's. The release runs (`signoff run --release`,
+files equal the record's. It passed in 622 s on daf2d2c, whose commits after
+50ded0b change records and documents alone. The release runs (`signoff run --release`,
 `runs/release_1_4_3.rst`) pass the slice, and fail the top on the two drop
 `tool:` items alone, which cannot stay open at a release. CI's flow gate reads the top's final
 flow report, which reads two stream inputs 4.4 and 0.6 ps short of setup in
